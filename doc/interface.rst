@@ -20,7 +20,7 @@ Clocks and resets
    * - ``ring_clk``
      - register ring clock, 10 ns, asynchronous to ``clk``; the ring ports are sampled on its rising edge
    * - ``rst_n``
-     - core reset, active low, asserted asynchronously, released after two ``clk`` edges inside each level
+     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer in each level
    * - ``ring_rst_n``
      - ring reset, active low, asserted asynchronously; it travels from node to node along the ring
    * - ``scan_en``
@@ -89,7 +89,7 @@ depends on no input in the same cycle.
      - 8
      - south
      - both
-     - scan chains, used only when ``scan_en`` is 1; ``scan_out`` is 0 in functional mode
+     - scan chains, used only when ``scan_en`` is 1; ``scan_out`` has no meaning in functional mode
 
 Records
 -------
@@ -238,8 +238,9 @@ Where requests meet
      - each sees the bits set by all earlier events; no event is lost and none counts twice
    * - an open and an event for one context reaching the slice in one cycle
      - the event is checked against the context as it was before the open; a closed context drops it as not open
-   * - an open of a context that is still open (committed or not)
-     - the open is dropped (``DROP_OPEN``); the open message is not touched
+   * - an open of a context that is open (not yet committed)
+     - the open is dropped (``DROP_OPEN``); the open message is not touched. A committed context is closed, even
+       while its record is still in the block, and only the upstream contract keeps it from being reopened then
    * - an event for a context in the cycle in which it commits, or later
      - the event is dropped as not open
    * - an open joining a connection in the cycle in which that connection's last message commits
@@ -252,7 +253,10 @@ Where requests meet
    * - commits while a slice's completion FIFO (32 records) is full and ``cmpl`` is held not ready
      - commits of that slice stop; events are still taken; nothing is lost or reordered
    * - a poison notice while the poison port is held not ready
-     - commits of that slice stop once the slice's poison buffer is full; nothing is lost
+     - commits of that slice stop once the slice's two-entry poison buffer is full; nothing is lost
+   * - a ``CONN_SELECT`` write while commits are going on
+     - the capture takes the connection table's read port for one cycle, in which no commit is picked; the captured state
+       includes every commit picked before it
 
 Output order
 ~~~~~~~~~~~~
@@ -278,8 +282,8 @@ Resets
      - effect
    * - ``rst_n`` alone
      - every context, connection, FIFO and core counter is cleared, and the messages in flight are lost without a record.
-       Every ``clk`` port's ``ready`` and ``valid`` is 0 while the reset is asserted and until each level has released it
-       (two to four edges after ``rst_n`` rises). The ring keeps working; core registers answer ``CORE_RESET``.
+       Every ``clk`` port's ``ready`` and ``valid`` is 0 while the reset is asserted and until each level has released it.
+       Every ``ready`` has risen by the eighth ``clk`` edge after ``rst_n`` rises. The ring keeps working; core registers answer ``CORE_RESET``.
    * - ``ring_rst_n`` alone
      - every ring node and its ring-side registers are cleared, and flits in flight are lost. ``ring_in_ready`` is 0 until
        the first node is out of reset. Events, opens and records are not affected, nor are the core counters. A core
