@@ -323,7 +323,9 @@ takes the data flit's value and passes it on unchanged. A frame whose status is 
 node, passes unchanged. A ring-side register is answered as the frame passes. A core register is reached over a
 request and acknowledge crossing into ``clk``; the node holds the frame until the core side has answered, and the ring
 behind it waits. A core access that reaches a node while ``clk`` is in reset at that level, or whose crossing sees the
-core enter reset, is answered with ``CORE_RESET``. An address that is not in the node's map is answered with
+core enter reset, is answered with ``CORE_RESET``. A node counts the core as in reset for 32 ``clk`` cycles after its
+level releases the reset, so that a short pulse is always seen, and ``CORE_STATUS`` bit 0 rises at most 100 ns after
+``rst_n`` rises. Until then a core access may be answered ``CORE_RESET``. An address that is not in the node's map is answered with
 ``NO_REGISTER``.
 
 Every register is 16 bits. Counters wrap and count every event of their kind, two in one cycle counting two. A write to a
