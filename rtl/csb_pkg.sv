@@ -1,8 +1,8 @@
 // Shared widths, sizes and register map
 package csb_pkg;
 
-  // slice sizing
-  localparam int CONTEXTS = 128;
+  // slice sizing; CONTEXTS brings the slice nearest 26,000 cells at the first synthesis (64 to 128 allowed)
+  localparam int CONTEXTS = 67;
   localparam int CONNECTIONS = 128;
   localparam int PACKETS = 64;
   localparam int SLICES = 8;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs one flow stage of one level when the content of its inputs has changed since its last run.
-# usage: scripts/stage.sh LEVEL STAGE    (LEVEL csb_slice or csb_top; STAGE synth floorplan place cts grt route final abstract)
+# usage: scripts/stage.sh LEVEL STAGE    (LEVEL csb_slice or csb_top; STAGE synth floorplan gpl place cts grt route final)
 set -euo pipefail
 
 level=$1
@@ -22,12 +22,12 @@ common=(flow/$level/config.mk flow/common.mk scripts/stage.sh)
 case $stage in
   synth) previous= ; inputs=(rtl/*.sv constraints/$level.sdc flow/$level/synth*.tcl) ;;
   floorplan) previous=synth ; inputs=(flow/$level/floorplan*.tcl flow/$level/pdn*.tcl flow/$level/io*.tcl flow/scripts/*.tcl) ;;
-  place) previous=floorplan ; inputs=(flow/$level/place*.tcl flow/scripts/*.tcl) ;;
+  gpl) previous=floorplan ; inputs=(flow/$level/pins*.tcl flow/$level/scan*.tcl flow/scripts/*.tcl) ;;
+  place) previous=floorplan ; inputs=(flow/$level/pins*.tcl flow/$level/scan*.tcl flow/$level/place*.tcl flow/scripts/*.tcl) ;;
   cts) previous=place ; inputs=(flow/$level/cts*.tcl) ;;
   grt) previous=cts ; inputs=(flow/$level/route*.tcl) ;;
   route) previous=grt ; inputs=(flow/$level/route*.tcl) ;;
   final) previous=route ; inputs=(flow/$level/final*.tcl) ;;
-  abstract) previous=final ; inputs=(flow/$level/abstract*.tcl) ;;
   *) echo "stage.sh: unknown stage $stage" >&2; exit 2 ;;
 esac
 
@@ -56,5 +56,5 @@ fi
 
 # A stage that fails leaves no stamp, so it runs again next time.
 rm -f "$stamps/$stage.sha"
-make --no-print-directory -f flow/$level/stage.mk "do-$stage"
+make --no-print-directory -f flow/stage.mk LEVEL=$level "do-$stage"
 echo "$wanted" > "$stamps/$stage.sha"
