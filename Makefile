@@ -53,6 +53,12 @@ top-route: top-grt
 top-final: top-route
 	scripts/stage.sh csb_top final
 
+# floorplan and scan targets of the placed levels
+slice-check: slice-place
+	$(MAKE) --no-print-directory -f flow/stage.mk LEVEL=csb_slice do-run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+
+check: slice-check
+
 # sign-off checks that need only the sources
 bench:
 	signoff run signoff/csb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csb_top.bench
