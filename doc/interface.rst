@@ -145,9 +145,9 @@ Poison reasons (one bit each, several may be set):
    * - bit
      - meaning
    * - 0
-     - a verify result of this message had ``tag_ok`` = 0
+     - the first verify result of a packet of this message had ``tag_ok`` = 0
    * - 1
-     - a placement ack of this message had ``place_ok`` = 0
+     - the first placement ack of a packet of this message had ``place_ok`` = 0
    * - 2
      - the connection was poisoned when the message committed (an earlier message of it was poisoned since its last
        ``restart``)
@@ -158,7 +158,8 @@ The upstream contract
 The upstream allocates contexts and keeps these rules. The testbench checks its own stimulus against them.
 
 1. An open names a context that is free: never opened since the last core reset, or whose record has left the block and
-   at least ``REOPEN_GUARD`` (16) ``clk`` cycles have passed since that record's transfer at its output port.
+   at least ``REOPEN_GUARD`` (16) ``clk`` cycles have passed since that record's transfer at its output port. Rule 4
+   takes precedence for a context whose message was lost in a core reset.
 2. An event (verify result or placement ack) of a message is presented only after the cycle in which the message's open
    was accepted, and only until the message's record has left the block.
 3. Each packet of each message gets at least one verify result and at least one placement ack. Further ones are duplicates.
@@ -221,7 +222,8 @@ ready context commits per cycle. Commit closes the context and releases one reco
 A poisoned message still waits for all of its events. When the message just committed has a ready successor on its
 connection, the successor commits in the next cycle. Otherwise, and after 8 successive commits of one connection while a
 head of another connection is ready, a round robin over the ready contexts picks the next commit. A ready head therefore
-waits a bounded time however busy another connection is.
+waits a bounded time however busy another connection is: with one other connection committing, at most 8 +
+``CONTEXTS`` - 1 commits.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -241,8 +243,9 @@ Where requests meet
    * - an open of a context that is open (not yet committed)
      - the open is dropped (``DROP_OPEN``); the open message is not touched. A committed context is closed, even
        while its record is still in the block, and only the upstream contract keeps it from being reopened then
-   * - an event for a context in the cycle in which it commits, or later
-     - the event is dropped as not open
+   * - an event for a context that reaches the slice in the cycle in which the context commits, or later
+     - the event changes nothing. It counts as a duplicate if it was checked before the commit closed the context, and
+       in ``DROP_NOT_OPEN`` otherwise
    * - an open joining a connection in the cycle in which that connection's last message commits
      - the new message becomes the connection's head at once and may commit in the next cycle
    * - four verify streams (or four ack streams) with events for one slice in one cycle
