@@ -53,11 +53,31 @@ top-route: top-grt
 top-final: top-route
 	scripts/stage.sh csb_top final
 
-# floorplan and scan targets of the placed levels
-slice-check: slice-place
+# slice views for the top, from the slice database of stage VIEWS_FROM (final by default)
+VIEWS_FROM ?= final
+export VIEWS_FROM
+slice-views: slice-$(VIEWS_FROM)
+	scripts/stage.sh csb_slice views
+
+top-synth: slice-views
+
+# floorplan and scan targets of the placed levels (CHECK_ODB names another database)
+SLICE_RESULTS = build/slice/results/asap7/csb_slice/base
+TOP_RESULTS = build/top/results/asap7/csb_top/base
+slice-check:
 	$(MAKE) --no-print-directory -f flow/stage.mk LEVEL=csb_slice do-run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
 
-check: slice-check
+# It runs outside the flow's run target, whose pipe to tee would hide the exit status.
+top-check:
+	TOP_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb) MAX_ROUTING_LAYER=M7 \
+	openroad -exit -no_init flow/csb_top/check_floorplan.tcl
+
+# slow-corner timing of the placed top in each signed-off mode
+top-timing:
+	for mode in func shift; do \
+		$(MAKE) --no-print-directory -f flow/stage.mk LEVEL=csb_top do-run RUN_SCRIPT=$(CURDIR)/flow/csb_top/report_timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$$mode TIMING_STAGE=3_place SIGNOFF_MODE=$$mode || exit 1; \
+	done
 
 # sign-off checks that need only the sources
 bench:
@@ -67,13 +87,20 @@ bench:
 mutants:
 	signoff run signoff/csb_top.toml --only mutants --out $(SIGNOFF_OUT)/csb_top.mutants
 
-# constraints and taps before routing
-early: slice-gpl top-synth
-	signoff run signoff/csb_slice.toml --early build/slice/results/asap7/csb_slice/base/3_3_place_gp.odb
-	signoff run signoff/csb_top.toml --early build/top/results/asap7/csb_top/base/1_2_yosys.v
+# CI: the slice through global placement, slice views from it for the top's
+# synthesis, the early sign-off of both levels and the slice's floorplan check
+ci-flow:
+	$(MAKE) --no-print-directory slice-gpl
+	$(MAKE) --no-print-directory VIEWS_FROM=gpl top-synth
+	signoff run signoff/csb_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/csb_slice.early
+	signoff run signoff/csb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/csb_top.early
+	$(MAKE) --no-print-directory slice-check CHECK_ODB=$(CURDIR)/$(SLICE_RESULTS)/3_3_place_gp.odb
 
-ci: bench mutants early check
-	@echo "ci: 1 passed, 0 failed"
+ci-function: bench mutants
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	@echo "ci: 2 passed, 0 failed"
 
 clean:
 	rm -rf build/slice build/top build/signoff

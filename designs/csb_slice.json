@@ -64,7 +64,17 @@
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=b2b",
+      "+test=reuse",
+      "+test=errors",
+      "+test=poison",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=fairness",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

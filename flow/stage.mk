@@ -11,7 +11,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/build/$(AREA) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: do-synth do-floorplan do-gpl do-place do-cts do-grt do-route do-final do-run
+.PHONY: do-synth do-floorplan do-gpl do-place do-cts do-grt do-route do-final do-views do-run
 
 do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -36,6 +36,22 @@ do-route:
 
 do-final:
 	$(ORFS) do-finish
+
+# The slice's abstract and timing views for the top, one session a corner: with
+# several corners loaded the fast view gets the slow clock-to-output.
+VIEWS_FROM ?= final
+VIEWS_ODB_final = 6_final.odb
+VIEWS_ODB_cts = 4_cts.odb
+VIEWS_ODB_place = 3_place.odb
+VIEWS_ODB_gpl = 3_3_place_gp.odb
+
+do-views:
+	for corner in slow typical fast; do \
+		$(ORFS) WORK_HOME=$(CURDIR)/build/top/slice_views_run run \
+			RUN_SCRIPT=$(CURDIR)/flow/csb_top/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			SLICE_ODB=$(CURDIR)/build/slice/results/asap7/csb_slice/base/$(VIEWS_ODB_$(VIEWS_FROM)) \
+			SLICE_VIEWS=$(CURDIR)/build/top/slice_views || exit 1; \
+	done
 
 # a script of our own in the flow's environment (RUN_SCRIPT=...)
 do-run:

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs one flow stage of one level when the content of its inputs has changed since its last run.
-# usage: scripts/stage.sh LEVEL STAGE    (LEVEL csb_slice or csb_top; STAGE synth floorplan gpl place cts grt route final)
+# usage: scripts/stage.sh LEVEL STAGE    (LEVEL csb_slice or csb_top; STAGE synth floorplan gpl place cts grt route final,
+# and views of the slice for the top, written from the database of stage VIEWS_FROM, final by default)
 set -euo pipefail
 
 level=$1
@@ -28,12 +29,13 @@ case $stage in
   grt) previous=cts ; inputs=(flow/$level/route*.tcl) ;;
   route) previous=grt ; inputs=(flow/$level/route*.tcl) ;;
   final) previous=route ; inputs=(flow/$level/final*.tcl) ;;
+  views) previous=${VIEWS_FROM:-final} ; inputs=(flow/csb_top/slice_views.tcl constraints/$level.sdc) ;;
   *) echo "stage.sh: unknown stage $stage" >&2; exit 2 ;;
 esac
 
 # A level that holds another depends on that level's views.
 if [ "$level" = csb_top ] && [ "$stage" = synth ]; then
-  inputs+=(build/slice/stamps/abstract.sha)
+  inputs+=(build/slice/stamps/views.sha)
 fi
 
 present=()
@@ -56,5 +58,5 @@ fi
 
 # A stage that fails leaves no stamp, so it runs again next time.
 rm -f "$stamps/$stage.sha"
-make --no-print-directory -f flow/stage.mk LEVEL=$level "do-$stage"
+make --no-print-directory -f flow/stage.mk LEVEL=$level VIEWS_FROM="${VIEWS_FROM:-final}" "do-$stage"
 echo "$wanted" > "$stamps/$stage.sha"
