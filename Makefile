@@ -5,9 +5,7 @@ export FLOW_HOME
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci model bench mutants early check signoff handoff clean
-
-all: signoff
+.PHONY: ci ci-flow model bench bench-top bench-slice mutants slice-views slice-check top-check top-timing signoff handoff clean
 
 # protocol models, outside CI
 model:
@@ -80,27 +78,47 @@ top-timing:
 	done
 
 # sign-off checks that need only the sources
-bench:
-	signoff run signoff/csb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csb_top.bench
-	signoff run signoff/csb_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csb_slice.bench
+bench: bench-top bench-slice
+
+bench-top:
+	signoff run signoff/csb_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/csb_top.bench
+
+bench-slice:
+	signoff run signoff/csb_slice.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/csb_slice.bench
 
 mutants:
-	signoff run signoff/csb_top.toml --only mutants --out $(SIGNOFF_OUT)/csb_top.mutants
+	signoff run signoff/csb_top.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/csb_top.mutants
 
-# CI: the slice through global placement, slice views from it for the top's
-# synthesis, the early sign-off of both levels and the slice's floorplan check
+# CI: the slice through detailed placement (its pin channels are clear only once
+# the cells are legal), slice views from it for the top's synthesis, the early
+# sign-off of both levels and the slice's floorplan check
 ci-flow:
-	$(MAKE) --no-print-directory slice-gpl
-	$(MAKE) --no-print-directory VIEWS_FROM=gpl top-synth
-	signoff run signoff/csb_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/csb_slice.early
+	$(MAKE) --no-print-directory slice-place
+	$(MAKE) --no-print-directory VIEWS_FROM=place top-synth
+	signoff run signoff/csb_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/csb_slice.early
 	signoff run signoff/csb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/csb_top.early
-	$(MAKE) --no-print-directory slice-check CHECK_ODB=$(CURDIR)/$(SLICE_RESULTS)/3_3_place_gp.odb
-
-ci-function: bench mutants
+	$(MAKE) --no-print-directory slice-check
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	@echo "ci: 2 passed, 0 failed"
+	$(MAKE) --no-print-directory -j4 bench-top bench-slice mutants ci-flow
+	@echo "ci: 4 passed, 0 failed"
+
+# every level from the sources to GDS, then the full sign-off of the slice and the top
+signoff:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory VIEWS_FROM=final top-final
+	signoff run signoff/csb_slice.toml --out $(SIGNOFF_OUT)/csb_slice
+	signoff run signoff/csb_top.toml --out $(SIGNOFF_OUT)/csb_top
+
+# hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics, constraints
+HANDOFF = build/handoff/A0
+handoff: signoff
+	mkdir -p $(HANDOFF)/csb_slice $(HANDOFF)/csb_top
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/csb_slice/
+	cp build/top/slice_views/csb_slice.lef build/top/slice_views/csb_slice_*.lib $(HANDOFF)/csb_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/csb_top/
+	cp $(SIGNOFF_OUT)/csb_slice/parasitics/*.spef $(HANDOFF)/csb_slice/
+	cp $(SIGNOFF_OUT)/csb_top/parasitics/*.spef $(HANDOFF)/csb_top/
 
 clean:
-	rm -rf build/slice build/top build/signoff
+	rm -rf build/slice build/top build/signoff build/handoff
