@@ -74,7 +74,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=fairness",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

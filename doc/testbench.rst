@@ -125,19 +125,30 @@ Runs
    * - ``fairness``
      - ``+test=fairness``
      - A chain of up to 100 ready one-packet messages on one connection while other heads of the slice become ready,
-       with ``cmpl`` always ready and ready every second cycle.
+       with ``cmpl`` always ready and ready every second cycle, on every slice.
      - S2
    * - ``random``
      - ``+test=random +seed=1``
      - The traffic of ``reset_ring`` without the reset, on the draw of its seed, with the counters of two slices.
+     -
+   * - ``sweep``
+     - ``+test=sweep``
+     - Every connection of every slice gets two or three messages, all opened before their events and in turns over four
+       connections, so later messages join an open list and commit chained behind the head. The contexts are taken in
+       turn, so every context of every slice opens several times. About half of the events follow a stray of the same
+       message with a failed status, which one of the drop checks must catch, and up to one message in eight fails a
+       status. Every slice also sees opens of ``ctx`` at or above ``CONTEXTS``, and each sink is held in turn while every
+       slice holds records. Then every slice takes a ``CONN_SELECT`` capture while it commits a chain, and the captured
+       state and the drop counters are read back to back.
      -
 
 Results
 -------
 
 Every run passes on the RTL with seed 1 in ``signoff run signoff/csb_top.toml --only design,bench``, which builds the
-bench with its own Verilator flags and a clock gate model derived from Liberty. It took 19.9 s of processor time for all
-runs. Every run also passes with seed 2, in the same build, and ``random`` with seeds 2 to 4.
+bench with its own Verilator flags and a clock gate model derived from Liberty. It took 22.4 s of processor time for all
+runs. Every run also passes with seed 2 in a build with the same Verilator flags, and ``random`` with seeds 2
+to 4.
 
 .. list-table::
    :header-rows: 1
@@ -148,48 +159,52 @@ runs. Every run also passes with seed 2, in the same build, and ``random`` with 
      - figures and notes
    * - ``workload``
      - 3,255
-     - 1.9
+     - 1.3
      - ``slice_gbps`` 604.9 (1.0 message per cycle)
    * - ``latency``
      - 1,196
-     - 0.7
+     - 0.4
      - ``completion_latency_cycles`` 11
    * - ``b2b``
      - 3,462
-     - 2.2
+     - 1.2
      -
    * - ``reuse``
      - 3,678
-     - 2.1
+     - 1.4
      - every reopen 16 cycles after the record, its duplicate accepted 1 cycle before the record
    * - ``errors``
      - 2,499
-     - 1.2
+     - 0.9
      -
    * - ``poison``
      - 2,310
-     - 1.0
+     - 0.8
      - 6 completions passed held poison notices
    * - ``ring``
      - 7,746
-     - 3.7
+     - 3.1
      - ``ring_in_ready`` fell during 12 back-to-back core reads
    * - ``reset_core``
      - 4,614
-     - 2.5
+     - 1.8
      - reopen 17 cycles after the old ack, the guard counted from the cycle before the reset
    * - ``reset_ring``
      - 4,704
-     - 1.8
+     - 2.2
      -
    * - ``fairness``
-     - 1,608
-     - 0.8
-     - the other head waited 10 to 11 cycles with 12 chained records ahead of it (22 cycles with ``cmpl`` ready every
-       second cycle)
+     - 2,445
+     - 0.9
+     - the other head waited 10 to 13 cycles with 12 or 13 chained records ahead of it (22 cycles with ``cmpl`` ready
+       every second cycle)
    * - ``random``
      - 5,388
-     - 2.0
+     - 3.1
+     -
+   * - ``sweep``
+     - 14,560
+     - 5.4
      -
 
 The design simulates at about 2,000 ``clk`` cycles per second in this build, because the flops behind its clock gates are

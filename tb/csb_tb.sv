@@ -1919,9 +1919,13 @@ module csb_tb;
   endtask
 
   task automatic test_fairness();
+    int others[5] = '{0, 3, 4, 5, 7};
     fairness_round(2, 1, 1);
     fairness_round(6, 2, 1);
     fairness_round(1, 1, 2);
+
+    // the round robin of every other slice
+    foreach (others[i]) fairness_round(others[i], 1 + i % 3, 1);
     wait_idle();
     check_slice_counters(1);
   endtask
@@ -1949,6 +1953,162 @@ module csb_tb;
     check_top_counters();
   endtask
 
+  // sweep: every context, connection and node of every slice
+
+  int sweep_running = 0;
+
+  // One stray event that every check must drop, pushed ahead of a real event on the same stream
+  // so that its message is still open. It fails its status, so a stray that is taken by mistake
+  // poisons the record.
+  function automatic void send_sweep_stray(message m, int kind, bit verify, int stream, int pkt);
+    bit [CONN_W-1:0] other = {m.conn[9:7], m.conn[6:0] + 7'(1 + below(CONNECTIONS - 1))};
+    int past = int'(m.last_pkt) + 1 + below(PACKETS - 1 - int'(m.last_pkt));
+    bit [3:0] wrong = m.seq[3:0] ^ 4'(1 + below(15));
+    case (kind)
+      0: void'(send_stray(m, verify, stream, other, m.ctx, pkt, 0, m.seq[3:0]));
+      1: void'(send_stray(m, verify, stream, m.conn, m.ctx, past, 0, m.seq[3:0]));
+      2: if (verify) void'(send_stray(m, 1, stream, m.conn, m.ctx, pkt, 0, wrong));
+      3: if (verify) void'(send_stray(m, 1, stream, m.conn, m.ctx, past, 0, wrong));
+      default: ;
+    endcase
+  endfunction
+
+  // Connections go in groups of four. Every connection gets two or three messages, all opened
+  // before any event, and one event of the head goes out after the rest, so the later messages
+  // wait ready and commit chained behind it.
+  task automatic sweep_slice(int s);
+    int serial = 0;
+    for (int g = 0; g < CONNECTIONS; g += 4) begin
+      message unit_message[$];
+      int unit_code[$];
+      message held_message[$];
+      int held_code[$];
+      int order[$];
+      while (events_backlog()) @(tick);
+      // the opens of the four connections take turns, so each list grows between opens of others
+      for (int j = 0; j < 3; j++) begin
+        for (int i = 0; i < 4; i++) begin
+          bit [CONN_W-1:0] conn = {3'(s), 7'(g + i)};
+          int held = (g / 4 + i) % 2;
+          message m;
+          bit [8:0] flags = 9'(random32());
+          int seq = below(100) < 4 ? int'(next_seq[conn]) + 2 + below(50) : -1;
+          int failing = below(8) == 0 ? below(int'(2 * (j == 0 ? 4 : 3))) : -1;
+          if (j == 2 && (g / 4 + i + s) % 4 == 0) continue;
+          if (j == 0 && i == 0 && g % 32 == 0 && CONTEXTS < ALL_CONTEXTS) begin
+            int x = CONTEXTS + below(ALL_CONTEXTS - CONTEXTS);
+            send_raw_open(conn, x, 1 + below(4), next_seq[conn], 9'(random32()));
+            void'(send_stray(null, below(2), below(4), conn, x, 0, 0, next_seq[conn][3:0]));
+          end
+          flags[0] = below(5) == 0;
+          open_message(m, conn, 1 + below(j == 0 ? 4 : 3), flags, -1, seq);
+          for (int p = 0; p <= int'(m.last_pkt); p++) begin
+            for (int v = 0; v < 2; v++) begin
+              // code: packet, pipeline, stream, stray kind, failing status
+              int code = p | (v << 6) | (below(4) << 7) | (((serial++) % 6) << 9) | ((failing == 2 * p + v) << 12);
+              if (j == 0 && p == 0 && v == held) begin
+                held_message.push_back(m);
+                held_code.push_back(code);
+              end else begin
+                unit_message.push_back(m);
+                unit_code.push_back(code);
+              end
+            end
+          end
+        end
+      end
+      for (int u = 0; u < unit_code.size(); u++) order.push_back(u);
+      order.shuffle();
+      foreach (order[i]) sweep_unit(unit_message[order[i]], unit_code[order[i]]);
+      foreach (held_code[i]) sweep_unit(held_message[i], held_code[i]);
+    end
+    sweep_running--;
+  endtask
+
+  function automatic void sweep_unit(message m, int code);
+    int p = code & 63;
+    bit verify = code[6] == 0;
+    int stream = (code >> 7) & 3;
+    bit ok = !code[12];
+    send_sweep_stray(m, (code >> 9) & 7, verify, stream, p);
+    if (verify) void'(send_verify(m, p, stream, ok));
+    else void'(send_place(m, p, stream, ok));
+  endfunction
+
+  // each sink in turn held for a while, the others throttled
+  task automatic sweep_sinks();
+    int choices[4] = '{100, 100, 70, 40};
+    int p = 0;
+    while (sweep_running > 0) begin
+      wait_cycles(120 + below(120));
+      for (int k = 0; k < PORTS; k++) sink_percent[k] = choices[below(4)];
+      sink_hold_until[p] = cycle + 100 + below(150);
+      p = (p + 1) % PORTS;
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      sink_percent[k] = 100;
+      sink_hold_until[k] = 0;
+    end
+  endtask
+
+  // A chain of one-packet messages on one connection, every event in but the head's placement ack
+  task automatic sweep_chain(output message chain[$], input int s, input int length);
+    message m;
+    bit [CONN_W-1:0] busy = {3'(s), 7'(CONNECTIONS - 1)};
+    chain.delete();
+    for (int i = 0; i < length; i++) begin
+      open_message(m, busy, 1);
+      chain.push_back(m);
+      if (i > 0) send_events(m);
+    end
+    void'(send_verify(chain[0], 0));
+  endtask
+
+  // A CONN_SELECT capture of an idle connection that lands while the slice commits a chain, then
+  // the captured state and the drop counters, back to back on the slice's node
+  task automatic sweep_capture(int s, message chain[$]);
+    ring_frame frames[$];
+    bit [CONN_W-1:0] selected = {3'(s), 7'((s * 13 + 5) % (CONNECTIONS - 1))};
+    frames.push_back(make_frame(s + 1, 1, REG_CONN_SELECT, 16'(selected[6:0])));
+    for (int a = REG_CONN_STATE; a <= REG_CONN_POISONS; a++) frames.push_back(make_frame(s + 1, 0, 8'(a)));
+    frames.push_back(make_frame(s + 1, 0, REG_DROP_NOT_OPEN));
+    frames.push_back(make_frame(s + 1, 0, REG_DROP_PKT));
+    frames.push_back(make_frame(s + 1, 0, REG_DROP_TAG));
+    frames.push_back(make_frame(s + 1, 0, REG_DROP_OPEN));
+    foreach (frames[i]) ring_post(frames[i]);
+
+    // The write reaches the node after about one ring cycle per hop, so the chain is released
+    // later on later slices.
+    wait_cycles(9 * s + 4);
+    void'(send_place(chain[0], 0, 0));
+    ring_run(frames);
+  endtask
+
+  task automatic test_sweep();
+    message chains[SLICES][$];
+    sweep_running = SLICES;
+    fork
+      sweep_sinks();
+    join_none
+    for (int s = 0; s < SLICES; s++) begin
+      fork
+        automatic int slice = s;
+        sweep_slice(slice);
+      join_none
+    end
+    wait_cycles(8);
+    while (sweep_running > 0) @(tick);
+    wait_idle();
+
+    for (int s = 0; s < SLICES; s++) sweep_chain(chains[s], s, 40);
+    wait_accepted();
+    wait_cycles(RACE_WINDOW);
+    for (int s = 0; s < SLICES; s++) sweep_capture(s, chains[s]);
+    for (int s = 0; s < SLICES; s++) wait_all_left(chains[s]);
+    wait_idle();
+    check_top_counters();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1962,6 +2122,7 @@ module csb_tb;
       "reset_ring": test_reset_ring();
       "fairness": test_fairness();
       "random": test_random();
+      "sweep": test_sweep();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
