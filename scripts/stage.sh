@@ -58,5 +58,6 @@ fi
 
 # A stage that fails leaves no stamp, so it runs again next time.
 rm -f "$stamps/$stage.sha"
-make --no-print-directory -f flow/stage.mk LEVEL=$level VIEWS_FROM="${VIEWS_FROM:-final}" "do-$stage"
+# The flow's steps of one stage must run in order, whatever -j the caller has.
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -f flow/stage.mk LEVEL=$level VIEWS_FROM="${VIEWS_FROM:-final}" "do-$stage"
 echo "$wanted" > "$stamps/$stage.sha"
