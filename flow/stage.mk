@@ -34,8 +34,9 @@ do-grt:
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# do-finish writes no GDS, so the merge runs after it.
 do-final:
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # The slice's abstract and timing views for the top, one session a corner: with
 # several corners loaded the fast view gets the slow clock-to-output.

@@ -72,6 +72,24 @@ export TNS_END_PERCENT = 100
 # clock tree
 # Port budgets follow the built tree, so the SDC is read again after it and
 # timing is repaired there.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.010
+# Hold is repaired 12 ps past the SDC's 5 ps (the unit is ps, not ns). The ECO
+# raises hold uncertainty to 10 ps, and flat timing reads hold 4 to 6 ps worse
+# than the slices' own views.
+export HOLD_SLACK_MARGIN = 12
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+# Overflow left after the router's own iterations is reported, not fatal, so
+# that detailed routing can show whether it is real.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after 20 passes and reports what is left.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# layout
+# The slices' layout comes from their routed GDS, once it exists.
+SLICE_GDS = $(PROJECT_DIR)/build/slice/results/asap7/csb_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))

@@ -1,10 +1,190 @@
 # After the clock tree (ORFS POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1)
 
+# ORFS sources this file inside a procedure, so the names that the procedures
+# below share are global.
+set ::block [ord::get_db_block]
+
+# slice insertion delay
+# The slow view's clock tree paths give each slice's own latency from its clock
+# pin to its registers, midway between the shortest and the longest.
+set file [open $::env(SLICE_VIEWS)/csb_slice_slow.lib]
+set view [read $file]
+close $file
+foreach clock {clk ring_clk} {
+    set start [string first "pin(\"$clock\")" $view]
+    regexp -start $start {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $view -> shortest
+    regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $view -> longest
+    set ::slice_insertion($clock) [expr {($shortest + $longest) / 2.0}]
+    utl::info FLW 961 [format "cts: slice %s insertion delay %.1f to %.1f ps at slow" $clock $shortest $longest]
+}
+
+# Nets from a clock pin up to its port, through tree buffers and inverters
+proc clock_nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        if {[llength [$net getBTerms]]} {
+            break
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $nets
+}
+
+# clk arrival at the slices' registers less that at the top's, slow corner
+proc clock_offset {clock label} {
+    # The mean runs a full timing update, which the pin arrivals need.
+    set top_mean [mean_clock_arrival $clock slow]
+    set total 0.0
+    set count 0
+    foreach inst [get_cells -hierarchical -filter "ref_name == csb_slice" *] {
+        set pin [get_pins -of_objects $inst -filter "name == $clock"]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock slow]
+        set total [expr {$total + [sta::time_sta_ui $arrival]}]
+        incr count
+    }
+    set slice_mean [expr {$total / $count + $::slice_insertion($clock)}]
+    utl::info FLW 960 [format "cts %s: %s at the slices' registers %.1f ps, at the top's %.1f ps (top %+.1f ps)" \
+        $label $clock $slice_mean $top_mean [expr {$top_mean - $slice_mean}]]
+    return [expr {$slice_mean - $top_mean}]
+}
+
+# clk arrival at each slice's registers less that at the top's, slow corner
+proc slice_offsets {clock} {
+    set top_mean [mean_clock_arrival $clock slow]
+    set offsets {}
+    foreach inst [get_cells -hierarchical -filter "ref_name == csb_slice" *] {
+        set pin [get_pins -of_objects $inst -filter "name == $clock"]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock slow]
+        dict set offsets [get_full_name $inst] \
+            [expr {$top_mean - [sta::time_sta_ui $arrival] - $::slice_insertion($clock)}]
+    }
+    return $offsets
+}
+
+# Nets that clock only top registers, each the highest such net on its branch
+proc register_tree_roots {clock} {
+    set shared {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq "csb_slice"} {
+            foreach net [clock_nets_above [$inst findITerm $clock]] {
+                dict set shared [$net getName] 1
+            }
+        }
+    }
+    set roots {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set nets [clock_nets_above [$inst findITerm CLK]]
+        set top [lindex $nets end]
+        if {[llength [$top getBTerms]] == 0 || [[lindex [$top getBTerms] 0] getName] ne $clock} {
+            continue
+        }
+        set root ""
+        foreach net $nets {
+            if {[dict exists $shared [$net getName]]} {
+                break
+            }
+            set root $net
+        }
+        if {$root ne ""} {
+            dict set roots [$root getName] 1
+        }
+    }
+    return [dict keys $roots]
+}
+
 # Port budgets count from the mean clock arrival at the port registers, which
 # exists only now, so the constraints are read again against the built tree.
+# The delay buffers below move every top register alike, so the reference
+# register that the SDC picks here stays at the mean.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# Balancing the top's registers to the slices' own
+# The tree builder balances the slices' clock pins, with their insertion delay,
+# against the top's registers only coarsely. Delay buffers ahead of each
+# register-only branch move the top's registers to the slices' mean arrival,
+# so that paths across the slice boundary see both ends clocked together.
+set delay_master BUFx4_ASAP7_75t_L
+set inserted 0
+foreach clock {clk ring_clk} {
+    set offset [clock_offset $clock built]
+    set step 0
+    while {$offset > 6.0 && $step < 40} {
+        foreach name [register_tree_roots $clock] {
+            set net [$::block findNet $name]
+            set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+            set first [[lindex [$net getITerms] 0] getInst]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    set first [$iterm getInst]
+                }
+            }
+            lassign [$first getLocation] x y
+            set units [$::block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $delay_master -load_pins $loads \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name clkdelay_${clock}_$inserted -net_name clknet_delay_${clock}_$inserted
+            incr inserted
+        }
+        estimate_parasitics -placement
+        set offset [clock_offset $clock "delay $step"]
+        incr step
+    }
+}
+utl::info FLW 962 "cts: $inserted delay buffers ahead of the top's register branches"
+
+# The macro tree reaches the slices up to 70 ps apart, so each slice that is
+# still early against the top's registers gets delay buffers at its own pin.
+set inserted 0
+foreach clock {clk ring_clk} {
+    for {set step 0} {$step < 10} {incr step} {
+        set late 0
+        dict for {name offset} [slice_offsets $clock] {
+            if {$offset < 12.0} {
+                continue
+            }
+            set iterm [[$::block findInst $name] findITerm $clock]
+            lassign [$iterm getAvgXY] found x y
+            set units [$::block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $delay_master -load_pins [get_pins -of_objects [get_cells $name] -filter "name == $clock"] \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name clkdelay_slice_${clock}_$inserted -net_name clknet_delay_slice_${clock}_$inserted
+            incr inserted
+            incr late
+        }
+        if {$late == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    dict for {name offset} [slice_offsets $clock] {
+        utl::info FLW 964 [format "cts: %s %s %+.1f ps against the top's registers" $name $clock [expr {-$offset}]]
+    }
+}
+utl::info FLW 965 "cts: $inserted delay buffers at the slices' clock pins"
+
+estimate_parasitics -placement
+clock_offset clk repair
+clock_offset ring_clk repair
 
 repair_timing_helper
 
@@ -15,5 +195,8 @@ if {$result != 0} {
 }
 check_placement -verbose
 estimate_parasitics -placement
+clock_offset clk repaired
+clock_offset ring_clk repaired
 report_worst_slack -max
 report_worst_slack -min
+report_tns

@@ -11,7 +11,14 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(SLICE_ODB)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+
+# A routed database comes with its extracted parasitics beside it.
+set spef [file rootname $::env(SLICE_ODB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # The slice's own constraints without set_driving_cell, which write_timing_model
 # would count into every arc of the view, and without set_timing_derate. The
