@@ -2,9 +2,13 @@
 include = "signoff/csb_slice.limits.toml"
 design = "designs/csb_slice.json"
 
+[vars]
+results = "build/slice/results/asap7/csb_slice/base"
+
 [files]
-synth = "build/slice/results/asap7/csb_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/csb_slice/base/3_place.odb"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +37,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chain ends and where a chain changes clock tree"
 
-# slice port budgets, from doc/slice_budgets.rst
+# slice port budgets, from Slice port budgets
 [[timing.port]]
 name = ["cmpl_ready", "poison_ready"]
 modes = ["func"]
@@ -67,3 +71,44 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["verify_data[27]", "verify_data[26]", "verify_data[25]", "place_data[23]", "place_data[22]", "place_data[21]",
+         "open_data[47]", "open_data[46]", "open_data[45]", "open_data[8]", "open_data[7]", "open_data[6]"]
+reason = "conn[9:7] selects the slice at the top, and open flags 8 to 6 are ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.sync_rst_n"]
+reason = "core reset, asserted asynchronously and released through csb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_in_n"]
+to = ["u_ring_node.u_ring_reset_sync.first_stage", "u_ring_node.u_ring_reset_sync.sync_rst_n"]
+reason = "ring reset from the previous hop, released through csb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_flop", "u_ring_node.ack_flop", "u_ring_node.up_flop"]
+reason = "four-phase request and acknowledge of the ring node, and the stretched core-up level, each through csb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.slot_data", "u_ring_node.ring_out_data"]
+to = ["u_ring_node.core_write_data", "u_ring_node.core_address", "u_ring_node.core_write"]
+reason = "the held frame is taken into clk on the synchronized request, and the ring holds it until the answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_data", "u_ring_node.answer_known"]
+to = ["u_ring_node.slot_data", "u_ring_node.ring_out_data"]
+reason = "the answer is written on clk before the acknowledge rises, and read on ring_clk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top and never changes"

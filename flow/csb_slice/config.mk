@@ -40,7 +40,27 @@ export PLACE_DENSITY = 0.62
 export SLEW_MARGIN = 33
 export TNS_END_PERCENT = 100
 
-# clock tree and routing
-# Hold is repaired 10 ps (the SDC's unit is ps) past zero, because hold inside
-# a block reads a few ps worse in flat timing of both levels.
-export HOLD_SLACK_MARGIN = 10
+# clock tree
+# The tree is LVT BUFx12 throughout, for a short insertion delay that the top
+# balances to. The flow's own repair after the tree is replaced by
+# cts_repair.tcl, which first hangs the register files on the tree and reads
+# the SDC again for the port budgets.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built on clk and ring_clk only, and each clock gate drives its
+# flops directly. The stock tree put the gates on a tree of their own, 120 ps
+# ahead of the flops at global route, so their enables missed setup by 60 ps.
+# It also put three buffers under each gate, and with its non-default rule on
+# 1,900 nets global routing could not remove its overflow.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none -clk_nets {clk ring_clk}
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE = $(PROJECT_DIR)/constraints/csb_slice.sdc
+# Hold is repaired 12 ps (the SDC's unit is ps) past the 5 ps uncertainty. The
+# ECO adds 5 ps of hold uncertainty, and hold inside a block reads 4 to 6 ps
+# worse in flat timing of both levels.
+export HOLD_SLACK_MARGIN = 12
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_margins.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_slew.tcl

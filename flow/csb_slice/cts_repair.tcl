@@ -1,0 +1,164 @@
+# Slice clock tree completion and timing repair (ORFS POST_CTS_TCL)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# long clock wires
+# ring_clk enters at the west end of the south edge and the ring node sits at
+# the east end, so its root buffer is about 100 um from the pin. The limit
+# leaves the gated nets, which reach 60 um, to their gates.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 80
+
+# gated nets
+# A gate's flops are spread over up to 60 um, and a gate driving them directly
+# gave up to 183 ps of clock transition at SS. A BUFx12 at the middle of its
+# flops takes the load, and the gate drives only that buffer. The gate then
+# switches faster, so the flops keep about the latency that the tree
+# builder balanced them to.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        continue
+    }
+    set location [list [expr {double($x) / $loads / $units}] [expr {double($y) / $loads / $units}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -location $location \
+        -buffer_name clkbuf_gate_$gate_buffers -net_name clknet_gate_$gate_buffers
+    incr gate_buffers
+}
+utl::info FLW 937 "cts: $gate_buffers gated nets buffered"
+
+# Clock port reached from a net through tree buffers, or "" behind a clock gate
+proc cts_root_of {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# leaf buffers of the ungated clk tree, which drive flops and nothing else
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        } else {
+            incr others
+        }
+    }
+    if {$flops > 0 && $others == 0 && [cts_root_of $net] eq "clk"} {
+        lappend leaves $inst
+    }
+}
+if {[llength $leaves] == 0} {
+    utl::error FLW 932 "cts: no leaf buffer of the clk tree found"
+}
+
+# register file clocks
+# Both clock pins of a register file load about 50 fF, and the pins sit at the
+# top of a pin channel that has no rows. Each register file therefore gets a
+# buffer of its own at the channel mouth, fed from the net that feeds the
+# nearest leaf buffer, so it is clocked one stage down like the flops.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $::register_file_clocks {
+    lassign $entry iterm original
+    if {$original ne "clk"} {
+        utl::error FLW 933 "cts: a register file was clocked by $original, not clk"
+    }
+    set macro [$iterm getInst]
+    if {[info exists clock_net($macro)]} {
+        $iterm connect $clock_net($macro)
+        continue
+    }
+    set box [$macro getBBox]
+    set x [expr {[$box xMin] - round(3.0 * $units)}]
+    set y [expr {[$box yMin] - round(1.0 * $units)}]
+
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_regfile_$index"]
+    set net [odb::dbNet_create $block "clknet_regfile_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    set clock_net($macro) $net
+    utl::info FLW 934 "cts: [$macro getName] clocked by [$buffer getName] from [$feed getName],\
+        beside [$nearest getName]"
+    incr index
+}
+global_connect
+
+# Port budgets count from the mean clock arrival at the port registers, which
+# the SDC finds only once the tree exists. SDC_FILE is unset in this stage.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC_FILE)
+
+# setup, then hold at the fast corner with HOLD_SLACK_MARGIN
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
