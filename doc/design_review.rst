@@ -4,8 +4,8 @@ Lyndon-CSB design review
 The plan (*Lyndon-CSB design specification*) was reviewed twice before design work, each time by reviewers who had no
 part in it and were given only *Lyndon-CSB implementation specification* and the plan. They worked concrete cases
 through it by reading, and no tool was run. Rows R1 to R11 come from the first review and S1 to S5 from the second. The
-plan and *Lyndon-CSB interface* carry every adopted fix, and S3 stays open until the top's clock tree is built. No
-bench, model or flow has run yet, so no row is covered yet, and the last column names the runs planned for it.
+plan and *Lyndon-CSB interface* carry every adopted fix, and S3 stays open until the top's clock tree is built. The
+last column says what the named tests and runs showed so far.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
        check and counters, with one forwarded write.
      - bench ``b2b`` (poisoned then good, poisoned then ``restart`` then good, two commits on a new connection after
        reset)
-     - planned
+     - covered: bench ``b2b`` passes; the pipeline model fails without the poison and valid flops
    * - R2
      - A duplicate ack, accepted just before its context's record leaves, loses arbitration and reaches the slice after
        the context is reopened, where it counts down the new message.
@@ -35,14 +35,14 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
        against ``msg_tag``, and the first result of a packet decides.
      - bench ``reuse`` (duplicate in the last cycle under full contention, reopen at exactly the guard), the bench's
        guard assertion, message model
-     - planned
+     - covered: bench ``reuse`` passes; the message model fails without the guard
    * - R3
      - The first two events of a reused context back to back. The second reads the old all-ones word, and ORing the
        forwarded word into it marks a packet as seen, so the connection stalls.
      - medium
      - The forwarded word replaces the SRAM word.
      - bench ``reuse`` (both pipelines, old word all ones)
-     - planned
+     - covered: bench ``reuse`` passes; the pipeline model fails with the word ORed in
    * - R4
      - Out-of-contract traffic completes a message without all its packets (``pkt`` past ``last_pkt``), or a duplicate
        open links a context behind itself.
@@ -50,7 +50,7 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
      - Per-context ``open``, ``conn``, ``last_pkt`` and ``msg_tag`` flops. Offending events and opens are dropped and
        counted.
      - bench ``errors`` (one case per error, counters read over the ring)
-     - planned
+     - covered: bench ``errors`` passes
    * - R5
      - A frame sent in the first ring cycle after ``ring_rst_n`` is dropped, a ring read of a core register hangs during
        a core reset, and a ready stays high in the cycle in which reset asserts.
@@ -59,60 +59,60 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
        level's reset synchronizer.
      - bench ``reset_core`` and ``reset_ring`` (each reset alone in mid-traffic, an access in the first cycle after it
        ends, a ring read during a core reset)
-     - planned
+     - covered: bench ``reset_core`` and ``reset_ring`` pass
    * - R6
      - Idle traffic during reset keeps clock gates closed, so gated flops keep random values and a never-opened context
        commits.
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - planned
+     - open: gate-level runs not yet made; the four-state check cannot read the RTL in Icarus 13 (runs/201)
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low
      - Order is kept per connection within each port only, and every record carries ``msg_seq``.
      - bench ``poison`` (scoreboard per port, poison port held not ready)
-     - planned
+     - covered: bench ``poison`` passes
    * - R8
      - ``place*_ready`` at the north edge would launch about 360 ps late once the top is balanced to the slices.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers, which stay within the sign-off skew window.
      - top sign-off timing in ``func``, port items for ``place*``
-     - planned
+     - open: the north port registers sit within 23.6 ps of the mean arrival after the top's tree (runs/103), but the top is not signed off
    * - R9
      - A0 nets between 100 and 150 ps, one in twenty in a slice, spend B0's 1,300 changes before any hold buffer.
      - high
      - A0's repair aims at 100 ps where that costs little, and its limit stays 150 ps. B0's candidates are counted from
        A0's reports first.
      - run record of A0's transition spread and hold endpoints at 10 ps, per level, before B0
-     - planned
+     - open: counts not yet recorded for both levels
    * - R10
      - The commit loop through the 128-way round robin comes to about 1,113 ps at SS in RVT before wires.
      - medium
      - Chained commits from a registered ``next`` pointer, the round robin only restarts chains, ``conn`` in flops,
        LVT or SLVT within the 25% cap.
      - placed slice timing at SS, bench ``workload`` with one-packet messages on one connection
-     - planned
+     - covered at placement and after the slice's tree (runs/003, runs/005); bench ``workload`` gives one commit per cycle
    * - R11
      - A top chain shifts from ``ring_clk`` flops into a slice's ``clk`` flops with no lockup latch.
      - low
      - A lockup latch at every change of clock tree, and the top's ``ring_clk`` flops at the end of their chain.
      - scan shift simulation through every chain, sign-off hold in ``shift`` at the fast corner
-     - planned
+     - partly covered: the slice's four chains shift correctly (runs/202); the top's chains and hold in ``shift`` not yet run
    * - S1
      - After ``rst_n`` alone, with a one-packet message of connection 3 in context 5, the upstream reopens context 5 and
        the old ack (conn 3, ctx 5, pkt 0) completes the new message before its payload is placed.
      - high
      - The contract's reset rule (*Lyndon-CSB interface*, "The upstream contract", rule 4).
      - bench ``reset_core`` keeps the rule and checks the outcome, message model shows the case without the rule
-     - planned
+     - covered: bench ``reset_core`` passes; the message model fails without the rule
    * - S2
      - One busy connection chains commits for good while another connection's head is ready and ``cmpl`` is ready every
        second cycle.
      - medium
      - After 8 successive chained commits while another head is ready, the round robin picks.
      - bench ``fairness``
-     - planned
+     - covered: bench ``fairness`` passes; the message model fails without the limit
    * - S3
      - The balanced top tree leaves too little of the 354 ps for ``place*_ready`` if timed from the clock port, and
        inputs with 0 ps minimum delay need hold delay for the latency.
@@ -120,7 +120,7 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
      - Budgets count from the mean clock arrival (R8). The north registers must stay in the skew window and meet hold
        at the fast corner, which is open until the top's tree is built.
      - top sign-off timing in ``func``, port items for ``place*``, both corners
-     - open
+     - open: skew window met (runs/103), but the derate over the 650 ps tree and hold buffers leave ``place1_data[5]`` 44.8 ps short (placement estimate)
    * - S4
      - A0 repaired to 0 to 5 ps of hold slack, with 7,000 scan flops a slice, needs more than the 1,300 changes that B0
        allows.
@@ -128,7 +128,7 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - planned
+     - open: the slice repairs hold to 12 ps past the uncertainty (runs/005); the counts for B0 are not yet recorded
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.
@@ -136,4 +136,4 @@ bench, model or flow has run yet, so no row is covered yet, and the last column 
      - Each slice's total power, SRAMs included, from the sustained workload, applied at its M6 supply pins and recorded
        in the top's power settings.
      - ``ir`` item of the top's sign-off run
-     - planned
+     - open: no IR analysis has run at either level

@@ -1,0 +1,134 @@
+# Flat timing of the top and its eight slices in OpenSTA, every mode at the slow and the fast corner
+#   sta -no_splash -exit checks/flat_timing.tcl
+# Netlists and parasitics default to the sign-off run folders build/signoff/csb_top and build/signoff/csb_slice
+# (layout/final.v, parasitics/CORNER.spef). FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_PARASITICS and
+# FLAT_SLICE_PARASITICS (folders holding slow.spef and fast.spef) name others. Each mode and corner is timed in a
+# session of its own, which this script starts on itself.
+
+set script [file normalize [info script]]
+set modes {func shift}
+set corners {slow fast}
+set slices 8
+set out build/checks/flat_timing
+if {[info exists ::env(FLAT_OUT)]} {
+    set out $::env(FLAT_OUT)
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set top_netlist [setting FLAT_TOP_NETLIST build/signoff/csb_top/layout/final.v]
+set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/csb_slice/layout/final.v]
+set top_parasitics [setting FLAT_TOP_PARASITICS build/signoff/csb_top/parasitics]
+set slice_parasitics [setting FLAT_SLICE_PARASITICS build/signoff/csb_slice/parasitics]
+set sdc constraints/csb_top.sdc
+
+# one mode and corner
+if {[info exists ::env(FLAT_SESSION)]} {
+    lassign [split $::env(FLAT_SESSION) /] mode corner
+    set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set corner_tag [dict get {slow SS fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $libraries/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+        read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+        read_liberty $libraries/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+        read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+        read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+    }
+    # The register files ship a typical view only; it stands in at both corners.
+    read_liberty $libraries/fakeregfile_128x64.lib
+    read_liberty $libraries/fakeregfile_32x46.lib
+
+    read_verilog $slice_netlist
+    read_verilog $top_netlist
+    link_design csb_top
+
+    set missing {}
+    set spef $top_parasitics/$corner.spef
+    if {[file exists $spef]} {
+        read_spef $spef
+    } else {
+        lappend missing $spef
+    }
+    set spef $slice_parasitics/$corner.spef
+    if {[file exists $spef]} {
+        for {set k 0} {$k < $slices} {incr k} {
+            read_spef -path u_slice$k $spef
+        }
+    } else {
+        lappend missing $spef
+    }
+
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    source $sdc
+    # csb_slice.sdc derates the typical-only register files by 10%; the top's SDC leaves them to it.
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
+
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/$mode.$corner.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/$mode.$corner.hold.rpt
+    set setup_wns [sta::worst_slack_cmd max]
+    set hold_wns [sta::worst_slack_cmd min]
+    set setup_tns [sta::total_negative_slack_cmd max]
+    set hold_tns [sta::total_negative_slack_cmd min]
+    # Times are kept in seconds inside OpenSTA; the SDC's unit is ps.
+    puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f missing %s" \
+        $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}] \
+        [expr {$hold_tns * 1e12}] [expr {[llength $missing] ? [join $missing ,] : "none"}]]
+    exit 0
+}
+
+# every mode and corner
+file mkdir $out
+set failures {}
+foreach file [list $top_netlist $slice_netlist $sdc] {
+    if {![file exists $file]} {
+        puts "flat_timing: FAIL: missing $file"
+        exit 1
+    }
+}
+puts "flat_timing: top $top_netlist, slice $slice_netlist"
+puts [format "flat_timing: %-6s %-5s %10s %12s %10s %12s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach mode $modes {
+    foreach corner $corners {
+        set ::env(FLAT_SESSION) $mode/$corner
+        set log $out/$mode.$corner.log
+        if {[catch {exec sta -no_splash -exit $script > $log 2>@1} message]} {
+            lappend failures "$mode $corner: sta stopped, see $log"
+            continue
+        }
+        set line [lsearch -inline -regexp [split [exec cat $log] \n] {^FLAT }]
+        if {$line eq ""} {
+            lappend failures "$mode $corner: no result in $log"
+            continue
+        }
+        lassign $line - - - - setup_wns - setup_tns - hold_wns - hold_tns - missing
+        puts [format "flat_timing: %-6s %-5s %8.1f ps %10.1f ps %8.1f ps %10.1f ps" $mode $corner \
+            $setup_wns $setup_tns $hold_wns $hold_tns]
+        if {$missing ne "none"} {
+            lappend failures "$mode $corner: parasitics missing ($missing), figures are without wires"
+        }
+        if {$setup_wns < 0} {
+            lappend failures "$mode $corner: setup WNS $setup_wns ps"
+        }
+        if {$hold_wns < 0} {
+            lappend failures "$mode $corner: hold WNS $hold_wns ps"
+        }
+    }
+}
+unset ::env(FLAT_SESSION)
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "flat_timing: FAIL: $failure"
+    }
+    exit 1
+}
+puts "flat_timing: PASS"

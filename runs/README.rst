@@ -1,0 +1,109 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the first column. Setup is at SS and hold at
+FF. Placement-stage figures use ideal clocks and placement parasitics. Every figure through a register file rests on its
+typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - slice
+     - synthesis, ``CONTEXTS`` 64 to 128 (hierarchical)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39,658 cells and 6,580 um2 at 128; 26,054 cells at 67
+   * - 002
+     - slice
+     - detailed placement, hierarchical against flat synthesis
+     - -166.2 / -69.1 ps
+     - -2,328.7 / -1,045.6 ps
+     - -
+     - -
+     - -
+     - 26,054 / 22,580 cells
+   * - 003
+     - slice
+     - detailed placement, three RTL versions
+     - +38.3 ps
+     - 0
+     - +1.7 ps (unrepaired)
+     - -
+     - -
+     - 52.0% starting utilization
+   * - 004
+     - slice
+     - floorplan check on a good and a damaged database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 005
+     - slice
+     - clock tree, five tree structures
+     - -1.3 to +3.9 ps
+     - -
+     - +9.7 to +11.7 ps
+     - -
+     - -
+     - 4,060 to 4,359 um2
+   * - 101
+     - top
+     - floorplan on stand-in and real slice views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 505.864 x 252.360 um
+   * - 102
+     - top
+     - detailed placement on the slice's placed views
+     - -0.7 ps
+     - -0.7 ps
+     - -
+     - -
+     - -
+     - 12,946 cells, 3,220 um2
+   * - 103
+     - top
+     - clock tree on the slice's clock-tree views
+     - -117.9 ps (placed)
+     - -747.9 ps
+     - +54.3 ps (placed)
+     - -
+     - -
+     - -
+   * - 104
+     - top
+     - global route, two attempts, not converged
+     - -44.8 ps (after the tree)
+     - -243.8 ps
+     - -0.4 ps
+     - 1,786 gcells
+     - -
+     - 32,772 cells, 3,565 um2
+   * - 201 to 204
+     - both
+     - the project's own checks (four-state simulation, scan shift, targets, flat timing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
