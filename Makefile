@@ -103,12 +103,30 @@ ci:
 	$(MAKE) --no-print-directory -j4 bench-top bench-slice mutants ci-flow
 	@echo "ci: 4 passed, 0 failed"
 
+# the project's own checks beside the sign-off, on the databases of stage CHECK_STAGE
+CHECK_STAGE ?= 6_final
+.PHONY: checks check-four-state check-scan check-targets check-targets-eco check-flat-timing
+check-four-state:
+	checks/four_state.sh --top csb_top
+	checks/four_state.sh --top csb_slice --netlist build/signoff/csb_slice/layout/final.v --out build/checks/four_state_slice
+	checks/four_state.sh --top csb_top --netlist build/signoff/csb_top/layout/final.v --netlist build/signoff/csb_slice/layout/final.v --out build/checks/four_state_top
+check-scan:
+	python3 checks/scan_shift.py --top csb_slice --odb $(SLICE_RESULTS)/$(CHECK_STAGE).odb --chains $(SLICE_RESULTS)/scan_chains.txt --out build/checks/scan_shift_slice
+	python3 checks/scan_shift.py --top csb_top --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb --chains $(TOP_RESULTS)/scan_chains.txt --netlist build/checks/scan_shift_slice/csb_slice.v --block csb_slice=$(SLICE_RESULTS)/scan_chains.txt --out build/checks/scan_shift_top
+check-targets:
+	TARGETS_ODB=$(SLICE_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init -threads 3 checks/targets.tcl
+	TARGETS_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init -threads 3 checks/targets.tcl
+check-flat-timing:
+	sta -no_splash -exit checks/flat_timing.tcl
+checks: check-four-state check-scan check-targets check-flat-timing
+
 # every level from the sources to GDS, then the full sign-off of the slice and the top
 signoff:
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory VIEWS_FROM=final top-final
 	signoff run signoff/csb_slice.toml --out $(SIGNOFF_OUT)/csb_slice
 	signoff run signoff/csb_top.toml --out $(SIGNOFF_OUT)/csb_top
+	$(MAKE) --no-print-directory checks
 
 # hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics, constraints
 HANDOFF = build/handoff/A0

@@ -94,7 +94,7 @@ Top, ``3_place.odb`` with eight slices of ``4_cts.odb``
 Each top chain runs through its own top flops, one lockup latch, the four chains of its slice (5,316 flops and 6
 latches) and the top's ring flops. The run took 61 min for 6,081 cycles on one core and passed. The top's flow was
 being run again when it started, so the chain file it read may be a few minutes newer than the database. Every chain
-matched, so the two agree at least in chain lengths and inversion. A second run on the top's new ``4_cts.odb`` with
-its own chain file was under way when this record was written.
+matched, so the two agree at least in chain lengths and inversion. A second run on the top's newer ``4_cts.odb`` (clock tree
+built), with a copy of its chain file taken at the start, gave the same table and passed in 60 min.
 
 Not run: the routed and final databases of both levels.
