@@ -98,7 +98,7 @@ last column says what the named tests and runs showed so far.
      - low
      - A lockup latch at every change of clock tree, and the top's ``ring_clk`` flops at the end of their chain.
      - scan shift simulation through every chain, sign-off hold in ``shift`` at the fast corner
-     - partly covered: the slice's four chains shift correctly (runs/202); the top's chains and hold in ``shift`` not yet run
+     - partly covered: the chains of both levels shift correctly (runs/202); hold in ``shift`` at the fast corner not yet signed off
    * - S1
      - After ``rst_n`` alone, with a one-packet message of connection 3 in context 5, the upstream reopens context 5 and
        the old ack (conn 3, ctx 5, pkt 0) completes the new message before its payload is placed.

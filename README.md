@@ -30,7 +30,8 @@ records are in `runs/`.
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
 | top shape, slice channels | near 2:1, <= 12 um | 505.864 x 252.360 um (2.005), 9.882 um | runs/102, `96d89a4` |
-| SLVT share | <= 25% per level | slice 0 of 27,334 cells (0%) | runs/203 |
+| SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
+| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
 | routing layers | slice M1 to M6, top M1 to M7 | set in the flow and held by the floorplan checks; not yet judged by sign-off | runs/004, runs/101 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | not run | |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice 2.91% after the tree | runs/203 |
