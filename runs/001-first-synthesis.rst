@@ -58,3 +58,11 @@ with the five register files (1,226 um2 by their LEFs) 8,790 um2 of core. The co
 north core edge, and the register files flush with it, sit on the 48 nm M4 track grid of their pins.
 
 Not checked here: timing, which needs placement (see the later records).
+
+Decision
+--------
+
+``CONTEXTS`` is 67. The flow later moved to flat synthesis (run 002), which maps the same RTL into fewer cells: 22,297
+at 67 on the final RTL (run 005), so about 85 would now bring the synthesized count nearest 26,000. We kept 67, since
+the specification's 26,000 counts placed instances (about 220,000 for the block) and the slice at 67 holds 25,085
+instances after placement and 28,378 after its clock tree and hold repair, while 85 would add about 4,000 more.
