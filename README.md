@@ -22,8 +22,8 @@ records are in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +3.1 ps placed; -1.3 ps after the tree; -20.1 ps routed (flow report, not sign-off) | runs/005, flow finish report, `4415478` |
-| core clock at SS, top | 1.111 ns | -0.7 ps placed on placed-slice views; -44.8 ps after the tree (`place1_data[5]`) | runs/102, runs/103, `2cc36e7` |
+| core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +3.1 ps placed (clean clone); -1.3 ps after the tree; -20.1 ps routed at sign-off | runs/105, runs/005, runs/006, `4415478` |
+| core clock at SS, top | 1.111 ns | -2.3 ps placed from a clean clone on placed-slice views; -44.8 ps after the tree on an earlier placement (`place1_data[5]`) | runs/105 `8558511`, runs/103 `2cc36e7` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +9.7 ps after the tree (repaired to a 12 ps margin) | runs/005 |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
