@@ -55,13 +55,22 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
    * - 005
      - slice
-     - clock tree, five tree structures
-     - -1.3 to +3.9 ps
+     - clock tree, five tree structures (005e kept)
+     - -1.3 ps (005e)
+     - -1.7 ps
+     - +9.7 ps
      - -
-     - +9.7 to +11.7 ps
      - -
-     - -
-     - 4,060 to 4,359 um2
+     - 4,157 um2, 25,931 cells, 1,525 hold buffers
+   * - 006
+     - slice
+     - global route (stock tree: overflow not removed), detailed route, GDS
+     - -20.1 ps (006c, signed off), +29.6 ps (006d, global routes)
+     - -97.2 ps (006c)
+     - met (006c)
+     - 0
+     - 0 router markers (006c)
+     - 4,204 um2, 26,363 cells, 1,639 hold buffers (006d)
    * - 101
      - top
      - floorplan on stand-in and real slice views
@@ -98,6 +107,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 1,786 gcells
      - -
      - 32,772 cells, 3,565 um2
+   * - 105
+     - both
+     - detailed placement from a clean clone, commit ``8558511``
+     - slice +3.1 ps, top -2.3 ps
+     - top -2.3 ps
+     - top +59.5 ps
+     - -
+     - -
+     - -
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)

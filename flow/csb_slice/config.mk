@@ -33,7 +33,7 @@ export MACRO_ROWS_HALO_Y = 0.27
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
-export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.62
 # Slews are repaired to 100 ps (33% under the 150 ps limit), the cap of the
 # later ECO, wherever a buffer or a larger driver does it.

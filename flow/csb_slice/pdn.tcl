@@ -24,6 +24,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core grid's M5 straps pass over them and drop vias onto every stripe.
 # The grid takes no halo, because rows reach within 0.27 um of a macro (the row
 # halo) and their rails would be left unfed there (PDN-0179 under the FIFO).
+# The core straps are 5.4 um apart, and at sign-off the FIFO, fed half-way
+# between two of them, dropped 15.3 mV (2.2%) against 5.5 mV anywhere else.
+# The macro grid therefore adds M5 straps at a fifth of the core pitch over
+# every register file.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeregfile_32x46} -orient R0 -halo {0 0 0 0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -63,7 +63,7 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export PLACE_DENSITY = 0.60
 # Setup is repaired on the legal placement too, as in the slice: without it
 # the merges' output registers miss by 86 ps at placement.
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/csb_slice/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 # Over the slices only M7 is open, and it runs north and south. The placer's
 # congestion estimate spreads each long net's demand over its whole box, so it
 # finds overflow on every slice and inflates cells without end, for routes
