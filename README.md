@@ -33,7 +33,8 @@ records are in `runs/`.
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
 | routing layers | slice M1 to M6, top M1 to M7 | set in the flow and held by the floorplan checks; not yet judged by sign-off | runs/004, runs/101 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | not run | |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 2.32% on VSS at the FIFO (fails its share); top not run | slice sign-off on run 006c |
+| slice sign-off | SIGNOFF PASS | FAIL: gatesim, ir, slack (-20.1 ps), electrical (12 pins to 153 ps), record; coverage 100% lines and branches, slice mutants 90% and 95%, equivalence, crossings, DRC, LVS, routing pass; 40.7 mW | `signoff run signoff/csb_slice.toml` on run 006c |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice 2.91% after the tree | runs/203 |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes | `make mutants`, `4415478` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
