@@ -66,7 +66,7 @@ last column says what the named tests and runs showed so far.
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - open: gate-level runs not yet made; the four-state check cannot read the RTL in Icarus 13 (runs/201)
+     - open: the slice's sign-off gatesim fails at the top's skid-buffer assertion from every start (not yet diagnosed); the four-state check passes on the netlists and cannot read the RTL in Icarus 13 (runs/201)
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low
