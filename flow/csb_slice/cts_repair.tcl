@@ -12,36 +12,71 @@ repair_clock_nets -max_wire_length 80
 
 # gated nets
 # A gate's flops are spread over up to 60 um, and a gate driving them directly
-# gave up to 183 ps of clock transition at SS. A BUFx12 at the middle of its
-# flops takes the load, and the gate drives only that buffer. The gate then
-# switches faster, so the flops keep about the latency that the tree
-# builder balanced them to.
+# gave up to 183 ps of clock transition at SS. Its flops are therefore split
+# into groups of at most 24 um half-perimeter, each driven by a BUFx12 at its
+# middle, so every gated flop sits one buffer below its gate. One buffer for
+# all of a gate's flops still left 76 ps at the typical corner, against the
+# 60 ps allowed, where they were spread over 40 um.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set group_span [expr {round(24.0 * $units)}]
+
+# Loads ({iterm x y}) split in halves along the longer side until each fits the span
+proc cts_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $loads] < 4} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cts_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [cts_groups [lrange $sorted $half end] $span]]
+}
+
 set gate_buffers 0
+set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set net [[$inst findITerm GCLK] getNet]
-    set x 0
-    set y 0
-    set loads 0
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            incr x $load_x
-            incr y $load_y
-            incr loads
+        if {$iterm ne $output} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
         }
     }
-    if {$loads == 0} {
+    if {[llength $loads] == 0} {
         continue
     }
-    set location [list [expr {double($x) / $loads / $units}] [expr {double($y) / $loads / $units}]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -location $location \
-        -buffer_name clkbuf_gate_$gate_buffers -net_name clknet_gate_$gate_buffers
-    incr gate_buffers
+    foreach group [cts_groups $loads $group_span] {
+        set x 0
+        set y 0
+        foreach load $group {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_$gate_buffers]
+        set group_net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $group_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr gate_buffers
+    }
+    incr gates
 }
-utl::info FLW 937 "cts: $gate_buffers gated nets buffered"
+utl::info FLW 937 "cts: $gates gated nets driven by $gate_buffers buffers"
 
 # Clock port reached from a net through tree buffers, or "" behind a clock gate
 proc cts_root_of {net} {
@@ -100,11 +135,12 @@ if {[llength $leaves] == 0} {
 }
 
 # register file clocks
-# Both clock pins of a register file load about 50 fF, and the pins sit at the
-# top of a pin channel that has no rows. Each register file therefore gets a
-# buffer of its own at the channel mouth, fed from the net that feeds the
-# nearest leaf buffer, so it is clocked one stage down like the flops.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Each clock pin of a register file loads 25 fF, and the pins sit at the top
+# of a pin channel that has no rows. Each pin therefore gets a buffer of its
+# own at the channel mouth, fed from the net that feeds the nearest leaf
+# buffer, so it is clocked one stage down like the flops. One buffer for both
+# pins left up to 123 ps of transition at the typical corner at the end of the
+# 33 um wire.
 set index 0
 foreach entry $::register_file_clocks {
     lassign $entry iterm original
@@ -112,12 +148,8 @@ foreach entry $::register_file_clocks {
         utl::error FLW 933 "cts: a register file was clocked by $original, not clk"
     }
     set macro [$iterm getInst]
-    if {[info exists clock_net($macro)]} {
-        $iterm connect $clock_net($macro)
-        continue
-    }
     set box [$macro getBBox]
-    set x [expr {[$box xMin] - round(3.0 * $units)}]
+    set x [expr {[$box xMin] - round((2.0 + $index % 2) * $units)}]
     set y [expr {[$box yMin] - round(1.0 * $units)}]
 
     set nearest ""
@@ -140,9 +172,8 @@ foreach entry $::register_file_clocks {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $iterm connect $net
-    set clock_net($macro) $net
-    utl::info FLW 934 "cts: [$macro getName] clocked by [$buffer getName] from [$feed getName],\
-        beside [$nearest getName]"
+    utl::info FLW 934 "cts: [$macro getName]/[[$iterm getMTerm] getName] clocked by [$buffer getName]\
+        from [$feed getName], beside [$nearest getName]"
     incr index
 }
 global_connect
