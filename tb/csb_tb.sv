@@ -68,8 +68,18 @@ module csb_tb;
   real ring_phase_ns;
   logic clk = 0;
   logic ring_clk = 0;
-  logic rst_n = 0;
-  logic ring_rst_n = 0;
+  // Power-on: both resets fall shortly after time 0 and before the first clock
+  // edge, so that every asynchronous reset sees a falling edge. A reset that
+  // is low from time 0 gives a simulator no event, and flops that start from
+  // random values would then keep them until the first clock edge.
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+
+  initial begin
+    #0.1;
+    rst_n = 0;
+    ring_rst_n = 0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
