@@ -43,7 +43,8 @@ module csb_slice_regs
 );
 
   localparam int COUNTERS = 12;
-  localparam logic [COUNTERS-1:0][7:0] COUNTER_ADDRESS = {
+  // One vector, not an array of bytes: Icarus reads no packed two-dimensional parameter.
+  localparam logic [COUNTERS*8-1:0] COUNTER_ADDRESS = {
     REG_SEQ_GAPS, REG_POISONS, REG_COMPLETIONS, REG_DROP_OPEN, REG_DROP_TAG, REG_DROP_PKT, REG_DROP_CONN,
     REG_DROP_NOT_OPEN, REG_DUPLICATES, REG_PLACE_NEW, REG_VERIFY_NEW, REG_OPENS
   };
@@ -77,7 +78,7 @@ module csb_slice_regs
   always_comb begin
     is_counter = 1'b0;
     for (int i = 0; i < COUNTERS; i++) begin
-      if (core_address == COUNTER_ADDRESS[i]) begin
+      if (core_address == COUNTER_ADDRESS[i*8 +: 8]) begin
         is_counter = 1'b1;
       end
     end
@@ -91,7 +92,7 @@ module csb_slice_regs
     always_ff @(posedge clk) begin
       if (rst) begin
         counter[i] <= '0;
-      end else if (core_request && core_write && core_address == COUNTER_ADDRESS[i]) begin
+      end else if (core_request && core_write && core_address == COUNTER_ADDRESS[i*8 +: 8]) begin
         counter[i] <= core_write_data;
       end else begin
         counter[i] <= counter[i] + 16'(increment[i]);
@@ -130,7 +131,7 @@ module csb_slice_regs
   always_comb begin
     read_value = '0;
     for (int i = 0; i < COUNTERS; i++) begin
-      if (core_address == COUNTER_ADDRESS[i]) begin
+      if (core_address == COUNTER_ADDRESS[i*8 +: 8]) begin
         read_value = counter[i];
       end
     end
