@@ -38,13 +38,18 @@ export SYNTH_KEEP_MODULES = $(foreach path,$(KEPT_RESET_SYNCS),csb_reset_sync$$c
 # floorplan
 # Four slices and three channels across, two slice rows and the spine up, and a
 # margin at each edge for the ports and their registers.
+# The acks' registers sit in the north margin, whose 4.5 um overflowed at
+# global route (run 104), so it is 10 um deep. The centre channel carries the
+# acks down to the spine and is 11.8 um, which stays under 12 on the placement grid, the others 10.
 export TOP_CHANNEL = 10
+export TOP_CENTRE_CHANNEL = 11.8
 export TOP_SPINE = 90
 export TOP_MARGIN_X = 8
-export TOP_MARGIN_Y = 4.5
+export TOP_MARGIN_SOUTH = 4.5
+export TOP_MARGIN_NORTH = 10
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/csb_slice.lef 2>/dev/null)
-TOP_WIDTH := $(shell awk 'BEGIN {printf "%.3f", 2 * $(TOP_MARGIN_X) + 4 * $(word 1,$(SLICE_SIZE)) + 3 * $(TOP_CHANNEL)}')
-TOP_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(TOP_MARGIN_Y) + 2 * $(word 2,$(SLICE_SIZE)) + $(TOP_SPINE)}')
+TOP_WIDTH := $(shell awk 'BEGIN {printf "%.3f", 2 * $(TOP_MARGIN_X) + 4 * $(word 1,$(SLICE_SIZE)) + 2 * $(TOP_CHANNEL) + $(TOP_CENTRE_CHANNEL)}')
+TOP_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", $(TOP_MARGIN_SOUTH) + $(TOP_MARGIN_NORTH) + 2 * $(word 2,$(SLICE_SIZE)) + $(TOP_SPINE)}')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(TOP_WIDTH) - 1.08, $(TOP_HEIGHT) - 1.08}')
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl

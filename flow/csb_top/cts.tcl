@@ -110,6 +110,178 @@ proc register_tree_roots {clock} {
     return [dict keys $roots]
 }
 
+# Buffers into the port fences
+# The legalizer keeps cells that belong to no group out of the port registers'
+# fences, so the tree's leaf buffers and the repair buffers of those registers
+# stood below the north fence and drove up to 30 um of wire into it (a 54 ps
+# leaf at FF, against 23 ps elsewhere). A buffer whose loads all lie in one
+# fence joins it, at the centre of its loads.
+proc join_fences {pattern} {
+    set joined 0
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [$inst getName]] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[llength [$net getBTerms]]} {
+            continue
+        }
+        set group ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load_group [[$iterm getInst] getGroup]
+            if {$load_group eq "NULL" || ($group ne "" && [$load_group getName] ne [$group getName])} {
+                set group ""
+                break
+            }
+            set group $load_group
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$group eq ""} {
+            continue
+        }
+        $group addInst $inst
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        $inst setLocation $x $y
+        incr joined
+    }
+    return $joined
+}
+
+set joined [join_fences clkbuf_leaf_*]
+
+# North port registers on a branch of their own
+# Even with their leaves inside the fence the north port registers were
+# clocked 2 to 28 ps after the mean at FF, and the hold buffers that this put
+# on the place* inputs cost about 100 ps of setup at SS. Moving single leaves
+# up the tree only spread them further (-26 to +33 ps). They get their own
+# branch instead, at the depth of their old leaves: a BUFx12 in the fence fed
+# from the net three buffers above them, and a BUFx12 for each group of at most 16 within 20 um.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc cts_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width + $height <= $span && [llength $loads] <= 16) || [llength $loads] < 4} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cts_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [cts_groups [lrange $sorted $half end] $span]]
+}
+
+set north [$::block findGroup north_ports]
+set sinks {}
+set feeds {}
+foreach inst [$north getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set nets [clock_nets_above $clock_pin]
+    set port [lindex [[lindex $nets end] getBTerms] 0]
+    if {$port eq "" || [$port getName] ne "clk" || [llength $nets] < 5} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    lappend sinks [list $clock_pin $x $y]
+    dict incr feeds [[lindex $nets 3] getName]
+}
+set feed_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $feeds] 0]
+set feed [$::block findNet $feed_name]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set units [$::block getDbUnitsPerMicron]
+
+set xs [lmap sink $sinks {lindex $sink 1}]
+set ys [lmap sink $sinks {lindex $sink 2}]
+set root [odb::dbInst_create $::block $buffer_master clkbuf_north_root]
+set root_net [odb::dbNet_create $::block clknet_north_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $feed
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+$root setPlacementStatus PLACED
+$north addInst $root
+
+set old_leaves {}
+set leaves 0
+foreach sink_group [cts_groups $sinks [expr {round(20.0 * $units)}]] {
+    set leaf [odb::dbInst_create $::block $buffer_master clkbuf_north_$leaves]
+    set leaf_net [odb::dbNet_create $::block clknet_north_$leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach sink $sink_group {
+        set clock_pin [lindex $sink 0]
+        dict set old_leaves [[$clock_pin getNet] getName] 1
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    $leaf setLocation [expr {$x / [llength $sink_group]}] [expr {$y / [llength $sink_group]}]
+    $leaf setPlacementStatus PLACED
+    $north addInst $leaf
+    incr leaves
+}
+
+# Tree buffers left without loads go, up the tree
+set removed 0
+set nets [lmap name [dict keys $old_leaves] {$::block findNet $name}]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        if {[llength [$net getITerms]] != 1} {
+            continue
+        }
+        set buffer [driver_of $net]
+        if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]]} {
+            continue
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lappend next $input_net
+        incr removed
+    }
+    set nets $next
+}
+utl::info FLW 968 [format "cts: %d north port registers on %d leaves under %s from %s, %d tree buffers removed" \
+    [llength $sinks] $leaves [$root getName] $feed_name $removed]
+set result [catch {detailed_placement} message]
+if {$result != 0} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error "detailed placement failed with the leaves in the fences: $message"
+}
+utl::info FLW 966 "cts: $joined leaf buffers moved into the port fences"
+
 # Port budgets count from the mean clock arrival at the port registers, which
 # exists only now, so the constraints are read again against the built tree.
 # The delay buffers below move every top register alike, so the reference
@@ -187,6 +359,12 @@ clock_offset clk repair
 clock_offset ring_clk repair
 
 repair_timing_helper
+
+# Hold buffers of the port registers, three times for chains. Setup repair's
+# repeaters stay where they are, since moving a long wire's chain to its loads
+# leaves the wire undriven.
+set joined [expr {[join_fences hold*] + [join_fences hold*] + [join_fences hold*]}]
+utl::info FLW 967 "cts: $joined hold buffers moved into the port fences"
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {

@@ -31,12 +31,16 @@ proc snap {value step} {
 
 # Slices 0 to 3 form the north row in R0 and 4 to 7 the south row in MX, so
 # every slice's pin edge faces the spine.
-set north_y [snap [expr {$die_height - $::env(TOP_MARGIN_Y) - $slice_height}] 0.54]
-set south_y [snap $::env(TOP_MARGIN_Y) 0.54]
+set north_y [snap [expr {$die_height - $::env(TOP_MARGIN_NORTH) - $slice_height}] 0.54]
+set south_y [snap $::env(TOP_MARGIN_SOUTH) 0.54]
 foreach entry $slices {
     lassign $entry number inst
     set column [expr {$number % 4}]
-    set x [snap [expr {$::env(TOP_MARGIN_X) + $column * ($slice_width + $::env(TOP_CHANNEL))}] 0.432]
+    set x [expr {$::env(TOP_MARGIN_X) + $column * ($slice_width + $::env(TOP_CHANNEL))}]
+    if {$column >= 2} {
+        set x [expr {$x + $::env(TOP_CENTRE_CHANNEL) - $::env(TOP_CHANNEL)}]
+    }
+    set x [snap $x 0.432]
     if {$number < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
     } else {
@@ -85,13 +89,14 @@ set north_row [[lindex $slices 0 1] getBBox]
 set south_row [[lindex $slices 4 1] getBBox]
 set spine_bottom [$south_row yMax]
 set spine_top [$north_row yMin]
-set reach [expr {15 * $dbu}]
 set depth [expr {15 * $dbu}]
 
-# The acks come down the channel between slices 1 and 2.
+# The acks' registers fill the north margin above slices 1 and 2, and the top
+# of the channel between them, down which the acks then run.
 set centre [expr {([[[lindex $slices 1 1] getBBox] xMax] + [[[lindex $slices 2 1] getBBox] xMin]) / 2}]
-hold_near north_ports [list [expr {$centre - $reach}] [expr {[$die yMax] - 2 * $reach}] \
-    [expr {$centre + $reach}] [$die yMax]] \
+set north_reach [expr {30 * $dbu}]
+hold_near north_ports [list [expr {$centre - $north_reach}] [expr {[$north_row yMax] - $depth}] \
+    [expr {$centre + $north_reach}] [$die yMax]] \
     {u_place_steer?g_stream*?u_north_skid?* u_north_reset_sync?*}
 hold_near west_ports [list [$die xMin] $spine_bottom [expr {[$die xMin] + $depth}] $spine_top] \
     {u_ingress?g_verify*?u_skid?* u_ingress?u_open_skid?* u_west_reset_sync?*}
