@@ -116,6 +116,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - -
      - -
+   * - 106
+     - top
+     - 10 um north margin, own clock branch for the north port registers, global route
+     - -1.9 ps (after the tree)
+     - -4.3 ps
+     - +10.0 ps (tree repair)
+     - 0
+     - -
+     - -
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)
