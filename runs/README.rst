@@ -71,6 +71,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 router markers (006c)
      - 4,204 um2, 26,363 cells, 1,639 hold buffers (006d)
+   * - 007
+     - slice
+     - full sign-off of the routed slice, gatesim fix, rebuild from ``ed037f7``
+     - +19.9 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 (DRC and router)
+     - 4,301 um2, 26,407 cells, 66.1%
    * - 101
      - top
      - floorplan on stand-in and real slice views
@@ -134,3 +143,12 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - -
      - -
+   * - 207
+     - slice
+     - B0 precount on the routed A0 slice
+     - -
+     - -
+     - 15 endpoints under 10 ps, none failing at 10 ps uncertainty
+     - -
+     - -
+     - 292 nets over 100 ps, 22% of the 5% budget

@@ -8,34 +8,41 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. The trial netlist is complete: the specification, the
-protocol models, the full RTL (eight slices of 67 contexts, 128 connections and five register files each, 40 macros in
-all), the testbench, the constraints and both levels placed on designed floorplans. The slice is routed to GDS, with
-setup still 20 ps short at SS. The top has a clock tree but is not routed: global routing overflows at the north end of
-the centre channel. The RTL is not frozen yet, coverage has not been run, and the ECO B0 has not started. Every open
-item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
+**Status: not signed off.** The slice's full sign-off on its routed database (`signoff run signoff/csb_slice.toml`,
+run `build/signoff/csb_slice.014`) failed only on gatesim, which a bench fix then cleared in a gatesim run of its own,
+and on the record, which needs a recording run. A full recording run on the rebuilt slice was started at commit
+`8b4dabf` (runs/007 gives its verdict once it lands). The top has been placed, given its clock tree and globally
+routed without overflow on the final slice's views (runs/106), but is not detail-routed, so it has no GDS and no
+sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
+for the slice only. Every open item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
 
-Figures below come from the commits named in the table; the RTL is that of commit `0bf918c` throughout, and the flow
-records are in `runs/`.
+Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
+the counter addresses of `csb_slice_regs` written as one vector; the slice rebuilt from it gave a final database
+identical byte for byte to the one signed off in run 014. Flow records are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit `ed037f7`. Any later RTL change needs a reason from a report, a review or a failing test.
+Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage check, run 014).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +3.1 ps placed (clean clone); -1.3 ps after the tree; -20.1 ps routed at sign-off | runs/105, runs/005, runs/006, `4415478` |
-| core clock at SS, top | 1.111 ns | -2.3 ps placed from a clean clone on placed-slice views; -44.8 ps after the tree on an earlier placement (`place1_data[5]`) | runs/105 `8558511`, runs/103 `2cc36e7` |
-| hold at FF, slice | >= 0 with 5 ps uncertainty | +9.7 ps after the tree (repaired to a 12 ps margin) | runs/005 |
+| core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
+| core clock at SS, top | 1.111 ns | -1.9 ps after the tree (placement parasitics); global route 0 overflow; not routed | runs/106, `8b4dabf` |
+| hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
-| top shape, slice channels | near 2:1, <= 12 um | 505.864 x 252.360 um (2.005), 9.882 um | runs/102, `96d89a4` |
+| top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
 | routing layers | slice M1 to M6, top M1 to M7 | set in the flow and held by the floorplan checks; not yet judged by sign-off | runs/004, runs/101 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 2.32% on VSS at the FIFO (fails its share); top not run | slice sign-off on run 006c |
-| slice sign-off | SIGNOFF PASS | FAIL: gatesim, ir, slack (-20.1 ps), electrical (12 pins to 153 ps), record; coverage 100% lines and branches, slice mutants 90% and 95%, equivalence, crossings, DRC, LVS, routing pass; 40.7 mW | `signoff run signoff/csb_slice.toml` on run 006c |
-| hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice 2.91% after the tree | runs/203 |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV), passes its share; top not run | runs/007 (sign-off run 014) |
+| slice sign-off | SIGNOFF PASS | run 014: every check passes except gatesim (cleared by the bench fix of `f392149`, gatesim run `gs_slice` 24 of 24 runs) and record; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95%. Recording run: see runs/007 | runs/007 |
+| hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing with 10 ps uncertainty; 292 nets over 100 ps at SS (22% of the 5% budget) | runs/207 |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes | `make mutants`, `4415478` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
@@ -70,5 +77,5 @@ project's sign-off.
 On a clean clone of commit `aa7341f` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 17 min 48 s, with
 24.6 s of bench simulation. `build/` is made on first use. It may be a link to a folder elsewhere.
 
-The protocol models need Rumur (`apt-get install rumur`). Icarus Verilog 13 cannot read the packed two-dimensional
-parameter in `csb_slice_regs`, so the project's four-state check does not run on the RTL yet (runs/201).
+The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
+(`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7`.
