@@ -83,8 +83,9 @@ bench: bench-top bench-slice
 bench-top:
 	signoff run signoff/csb_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/csb_top.bench
 
+# Coverage runs in CI from the RTL freeze on.
 bench-slice:
-	signoff run signoff/csb_slice.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/csb_slice.bench
+	signoff run signoff/csb_slice.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/csb_slice.bench
 
 mutants:
 	signoff run signoff/csb_top.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/csb_top.mutants

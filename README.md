@@ -69,7 +69,7 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
