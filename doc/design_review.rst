@@ -66,7 +66,7 @@ last column says what the named tests and runs showed so far.
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - open: the slice's sign-off gatesim fails at the top's skid-buffer assertion from every start (not yet diagnosed); the four-state check passes on the netlists and cannot read the RTL in Icarus 13 (runs/201)
+     - closed for the slice: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on the netlists (runs/201). Open for the top, which has no final netlist
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low
@@ -78,14 +78,14 @@ last column says what the named tests and runs showed so far.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers, which stay within the sign-off skew window.
      - top sign-off timing in ``func``, port items for ``place*``
-     - open: the north port registers sit within 23.6 ps of the mean arrival after the top's tree (runs/103), but the top is not signed off
+     - open: the north port registers have their own clock branch and sit -4.9 to +30.4 ps from the mean at SS after the tree (runs/106), but the top is not signed off
    * - R9
      - A0 nets between 100 and 150 ps, one in twenty in a slice, spend B0's 1,300 changes before any hold buffer.
      - high
      - A0's repair aims at 100 ps where that costs little, and its limit stays 150 ps. B0's candidates are counted from
        A0's reports first.
      - run record of A0's transition spread and hold endpoints at 10 ps, per level, before B0
-     - open: counts not yet recorded for both levels
+     - open: the slice is counted (runs/207); the top is not routed and not counted
    * - R10
      - The commit loop through the 128-way round robin comes to about 1,113 ps at SS in RVT before wires.
      - medium
@@ -120,7 +120,7 @@ last column says what the named tests and runs showed so far.
      - Budgets count from the mean clock arrival (R8). The north registers must stay in the skew window and meet hold
        at the fast corner, which is open until the top's tree is built.
      - top sign-off timing in ``func``, port items for ``place*``, both corners
-     - open: skew window met (runs/103), but the derate over the 650 ps tree and hold buffers leave ``place1_data[5]`` 44.8 ps short (placement estimate)
+     - open: with the north port registers on their own clock branch the ``place*`` inputs read +20.3 ps at SS and hold +4.4 ps at FF after the tree (runs/106); the top is not routed
    * - S4
      - A0 repaired to 0 to 5 ps of hold slack, with 7,000 scan flops a slice, needs more than the 1,300 changes that B0
        allows.
@@ -128,7 +128,7 @@ last column says what the named tests and runs showed so far.
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - open: the slice repairs hold to 12 ps past the uncertainty (runs/005); the counts for B0 are not yet recorded
+     - open: the slice's counts are recorded (runs/207: no hold endpoint fails at 10 ps uncertainty, 292 nets over 100 ps); the top's are not
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.
@@ -136,4 +136,4 @@ last column says what the named tests and runs showed so far.
      - Each slice's total power, SRAMs included, from the sustained workload, applied at its M6 supply pins and recorded
        in the top's power settings.
      - ``ir`` item of the top's sign-off run
-     - open: no IR analysis has run at either level
+     - open: the slice's static IR drop is 0.54% against its 1.0% share (runs/007); the top has no IR analysis

@@ -55,4 +55,14 @@ The RTL change of ``ed037f7`` (the counter addresses as one vector) made every s
 014 (SHA-256 ``20619e03...``), with 225,791 um of wire and 0 router violations after detailed routing (21 min 30 s).
 
 A full recording run on the rebuilt slice (``signoff run signoff/csb_slice.toml -j 4 --record``, output
-``build/signoff/csb_slice.015``) was started at commit ``8b4dabf``. Its verdict is added here once it has finished.
+``build/signoff/csb_slice.015``, started at commit ``8b4dabf``, 58 min with the top's routing beside it) signed the
+slice off and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4300.6 wire_length_um=2.2579e+05 power_mw=40.808 period_ns=1.111
+            setup_slack_ns=0.019908 hold_slack_ns=0.008491 timed_endpoints=22964 exceptions=11
+   SIGNOFF PASS csb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Not applicable there: frozen and rebuilt (judged at a release), antenna (the kit has no antenna rules), levels (the
+slice holds no hardened block), goals (the slice's configuration names none) and record (this run writes it).

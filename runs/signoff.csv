@@ -4,16 +4,16 @@ csb_slice,bench_cycles,3255
 csb_slice,bench_mixed_end_ns,2925
 csb_slice,bench_mixed_start_ns,1249
 csb_slice,bench_slice_gbps,604.9
-csb_slice,cell_area_um2,4196.97
+csb_slice,cell_area_um2,4300.58
 csb_slice,core_area_um2,8406.3
 csb_slice,die_area_um2,8815.59
 csb_slice,excepted_endpoints,320
 csb_slice,exceptions,11
-csb_slice,hold_slack_ns,0.00522
+csb_slice,hold_slack_ns,0.008491
 csb_slice,max_delays_ns,11.111
 csb_slice,period_ns,1.111
-csb_slice,power_mw,40.6865
-csb_slice,setup_slack_ns,0.028898
+csb_slice,power_mw,40.8075
+csb_slice,setup_slack_ns,0.019908
 csb_slice,synth_cells,22292
 csb_slice,timed_endpoints,22964
-csb_slice,wire_length_um,221212
+csb_slice,wire_length_um,225791

@@ -8,12 +8,10 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: not signed off.** The slice's full sign-off on its routed database (`signoff run signoff/csb_slice.toml`,
-run `build/signoff/csb_slice.014`) failed only on gatesim, which a bench fix then cleared in a gatesim run of its own,
-and on the record, which needs a recording run. A full recording run on the rebuilt slice was started at commit
-`8b4dabf` (runs/007 gives its verdict once it lands). The top has been placed, given its clock tree and globally
-routed without overflow on the final slice's views (runs/106), but is not detail-routed, so it has no GDS and no
-sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
+**Status: the slice is signed off, the top is not.** `signoff run signoff/csb_slice.toml --record` on the slice
+rebuilt from commit `ed037f7` ended in SIGNOFF PASS (run 007, output `build/signoff/csb_slice.015`). The top has been
+placed, given its clock tree and globally routed without overflow on the final slice's views (runs/106); its detailed
+routing was started at the end of the session and has no result here, so the top has no GDS and no sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
 for the slice only. Every open item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
 
 Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
@@ -41,7 +39,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
 | routing layers | slice M1 to M6, top M1 to M7 | set in the flow and held by the floorplan checks; not yet judged by sign-off | runs/004, runs/101 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV), passes its share; top not run | runs/007 (sign-off run 014) |
-| slice sign-off | SIGNOFF PASS | run 014: every check passes except gatesim (cleared by the bench fix of `f392149`, gatesim run `gs_slice` 24 of 24 runs) and record; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95%. Recording run: see runs/007 | runs/007 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007 (run 015), `8b4dabf` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing with 10 ps uncertainty; 292 nets over 100 ps at SS (22% of the 5% budget) | runs/207 |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes | `make mutants`, `4415478` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
@@ -74,8 +72,8 @@ project's sign-off.
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
 
-On a clean clone of commit `aa7341f` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 17 min 48 s, with
-24.6 s of bench simulation. `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `ddb287c` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 17 min 29 s, with
+the top's detailed routing and a slice sign-off running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7`.
