@@ -67,3 +67,12 @@ registers were clocked 2 to 28 ps after the mean at FF, so their input paths nee
 The branch takes 513 hold buffers at the tree's repair, on the paths from the north registers to the spine, which
 have most of the cycle to spare. Not run on these versions: detailed routing and sign-off; the committed version
 goes on through routing from a rebuilt chain of stages.
+
+Detailed routing
+----------------
+
+The committed version then ran from synthesis through ``scripts/stage.sh csb_top route`` and ``final`` on the final
+slice's views. Global routing: 0 overflow, 405,739 um, setup +0.1 ps and hold +1.0 ps after the flow's repair (113 hold
+endpoints short of its 12 ps margin, RSZ-0064). Detailed routing went from 8,453 markers after the first pass to 24 and
+then 0, with 368,875 um of wire, and the final stage wrote the GDS (``doc/images/csb_top_routed.png``). The top's
+sign-off run, its DRC and LVS, flat timing and the top's IR analysis were not run in the session.

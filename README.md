@@ -10,8 +10,8 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 **Status: the slice is signed off, the top is not.** `signoff run signoff/csb_slice.toml --record` on the slice
 rebuilt from commit `ed037f7` ended in SIGNOFF PASS (run 007, output `build/signoff/csb_slice.015`). The top has been
-placed, given its clock tree and globally routed without overflow on the final slice's views (runs/106); its detailed
-routing was started at the end of the session and has no result here, so the top has no GDS and no sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
+placed, given its clock tree and globally routed without overflow on the final slice's views (runs/106); it was then
+detail-routed with 0 router markers and written to GDS at the end of the session (runs/106), but has no sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
 for the slice only. Every open item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
 
 Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
