@@ -1,8 +1,8 @@
 # Flat timing of the top and its eight slices in OpenSTA, every mode at the slow and the fast corner
 #   sta -no_splash -exit checks/flat_timing.tcl
 # Netlists and parasitics default to the sign-off run folders build/signoff/csb_top and build/signoff/csb_slice
-# (layout/final.v, parasitics/CORNER.spef). FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_PARASITICS and
-# FLAT_SLICE_PARASITICS (folders holding slow.spef and fast.spef) name others. Each mode and corner is timed in a
+# (layout/final.v, parasitics/SS.spef and FF.spef). FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_PARASITICS and
+# FLAT_SLICE_PARASITICS (folders holding SS.spef and FF.spef) name others. Each mode and corner is timed in a
 # session of its own, which this script starts on itself.
 
 set script [file normalize [info script]]
@@ -48,13 +48,13 @@ if {[info exists ::env(FLAT_SESSION)]} {
     link_design csb_top
 
     set missing {}
-    set spef $top_parasitics/$corner.spef
+    set spef $top_parasitics/$corner_tag.spef
     if {[file exists $spef]} {
         read_spef $spef
     } else {
         lappend missing $spef
     }
-    set spef $slice_parasitics/$corner.spef
+    set spef $slice_parasitics/$corner_tag.spef
     if {[file exists $spef]} {
         for {set k 0} {$k < $slices} {incr k} {
             read_spef -path u_slice$k $spef

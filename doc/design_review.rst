@@ -128,7 +128,8 @@ last column says what the named tests and runs showed so far.
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - open: the slice's counts are recorded (runs/207: no hold endpoint fails at 10 ps uncertainty, 292 nets over 100 ps); the top's are not
+     - open: both levels are counted (runs/207, runs/107). The slice has no hold endpoint failing at 10 ps and 292 nets over
+       100 ps. The routed top has 5 endpoints failing at 10 ps and 413 nets over 100 ps (31% of its 5% allowance)
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.
@@ -136,4 +137,5 @@ last column says what the named tests and runs showed so far.
      - Each slice's total power, SRAMs included, from the sustained workload, applied at its M6 supply pins and recorded
        in the top's power settings.
      - ``ir`` item of the top's sign-off run
-     - open: the slice's static IR drop is 0.54% against its 1.0% share (runs/007); the top has no IR analysis
+     - open: the top's sign-off analysis now takes each slice's own workload power (326.5 mW of 336.5 mW, runs/107) and
+       reads 10.06%, caused by the slice grid's halo, not by the slices' current. The halo fix is not signed off

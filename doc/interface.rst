@@ -256,7 +256,8 @@ Where requests meet
    * - commits while a slice's completion FIFO (32 records) is full and ``cmpl`` is held not ready
      - commits of that slice stop; events are still taken; nothing is lost or reordered
    * - a poison notice while the poison port is held not ready
-     - commits of that slice stop once the slice's two-entry poison buffer is full; nothing is lost
+     - commits of that slice stop once its notices have filled the top's buffers on the way to the port and the
+       slice's three-entry poison queue; nothing is lost
    * - a ``CONN_SELECT`` write while commits are going on
      - the capture takes the connection table's read port for one cycle, in which no commit is picked; the captured state
        includes every commit picked before it

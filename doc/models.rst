@@ -99,7 +99,7 @@ four cuts:
 
 Together they contain back-to-back events on one context in both pipelines, a link and an unlink of one connection in
 one cycle, and back-to-back commits on one connection, each with its neighbours. The model leaves out the ``conn`` and
-``msg_tag`` checks of S1 (the message model has them), the output register, completion FIFO, poison buffer and port
+``msg_tag`` checks of S1 (the message model has them), the output register, completion FIFO, poison queue and port
 back-pressure (a record leaves at the edge after the decision stage), the chain limit (it needs a third context, and the
 message model has it) and ``msg_seq`` beyond its low bit. A cycle never carries a verify result and an ack together:
 the two pipelines share no flop and each has its own ``poisoned`` flop, and allowing both in ``pipeline-results`` took

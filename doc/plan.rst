@@ -165,8 +165,9 @@ The slice takes opens, verify results and placement acks, one of each per cycle,
        and updates the connection table (sequence check and counters)
    * - ``csb_cmpl_fifo``
      - 32-entry completion FIFO in a 32x46 SRAM, with a bypass into the output register when empty
-   * - poison buffer
-     - two-entry skid buffer in flops ahead of ``poison_*``, and commits stop while it is full
+   * - ``csb_poison_queue``
+     - three-entry queue in flops ahead of ``poison_*``. A notice can wait at the port while two more commits are under
+       way, so poison notices also commit one per cycle. Commits stop while it is full
    * - ``csb_ring_node``
      - one ring hop, a four-phase request and acknowledge crossing into ``clk``, and the slice's registers
    * - wrappers

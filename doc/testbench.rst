@@ -15,8 +15,10 @@ A run is chosen with ``+test=NAME``, and ``+seed=N`` (1 when absent) changes the
 Stimulus
 --------
 
-``clk`` has the period from ``+period_ns`` and ``ring_clk`` 10 ns, with a phase set by the seed. Both resets are low from
-time 0 over several edges of their clocks. Every input of the block, the resets included, changes only in the first half
+``clk`` has the period from ``+period_ns`` and ``ring_clk`` 10 ns, with a phase set by the seed. Both resets fall at
+0.1 ns and stay low over several edges of their clocks. The design's assertions are off for the first 30 ns: a slice's
+ring reset comes from the synchronizer of the hop before it, which starts at a random value in a netlist, so the slice
+may take its reset only at its first ``ring_clk`` edge, and an assertion samples the state from before that edge. Every input of the block, the resets included, changes only in the first half
 of its clock's cycle, so a latch-based clock gate sees it settled before it opens.
 
 The nine input streams (``verify0`` to ``verify3``, ``place0`` to ``place3``, ``open``) are each fed from a queue. A
@@ -25,7 +27,8 @@ open was accepted, so the first event of a message can follow its open immediate
 A context is free for a new open when its record has left and ``REOPEN_GUARD`` cycles have passed since, and when every
 event naming it has been accepted and the guard has passed since then too. After a core reset, a context of a lost
 message waits for the guard counted from the last cycle before the reset, which is when its events were accepted or
-withdrawn.
+withdrawn. A test can wait until chosen records have been taken, that is, until a rising edge with their ``valid`` and
+``ready`` both high.
 
 The bench checks its own stimulus against the upstream contract at every acceptance. An open must name a free context
 and come no sooner than the guard, and an event must come after its message's open and before its record has left.
@@ -90,7 +93,9 @@ Runs
      - ``+test=reuse``
      - A duplicate accepted in the last cycle before its record leaves, under full contention on all four streams to the
        slice, then the reopen at exactly the guard with the same ``msg_tag``, in both pipelines. Reused contexts whose
-       old bitmap words are all ones, with the first two events back to back in both pipelines.
+       old bitmap words are all ones, with the first two events back to back in both pipelines. Then every context of
+       every slice heads its own connection twice with one pipeline's events held back (verify on one pass, placement
+       on the other), and no record may appear in the 30 cycles after the rest have been accepted.
      - R2, R3
    * - ``errors``
      - ``+test=errors``
@@ -101,7 +106,8 @@ Runs
      - ``+test=poison``
      - ``cmpl0`` held while slice 1 commits all but six of its contexts (far more than 32 records) and its events are
        still taken, then the poison port held while later completions of the same connections leave and one slice's
-       poison notices back up.
+       poison notices back up. Last, twelve poison notices from every slice with the poison port held, more than the
+       buffers between a slice and the port hold, so every slice's poison queue drains from full when the port opens.
      - R7
    * - ``ring``
      - ``+test=ring``
@@ -125,7 +131,10 @@ Runs
    * - ``fairness``
      - ``+test=fairness``
      - A chain of up to 100 ready one-packet messages on one connection while other heads of the slice become ready,
-       with ``cmpl`` always ready and ready every second cycle, on every slice.
+       with ``cmpl`` always ready and ready every second cycle, on every slice. Then ``chain_rate``, with ``cmpl`` always
+       ready and one slice on each completion port: a chain on one connection takes every context of the slice as a
+       successor and must leave one record per cycle, and three chains of 12 compete, where the slice must still leave
+       one record per cycle and a chain gives way only after 8 commits.
      - S2
    * - ``random``
      - ``+test=random +seed=1``
@@ -134,21 +143,24 @@ Runs
    * - ``sweep``
      - ``+test=sweep``
      - Every connection of every slice gets two or three messages, all opened before their events and in turns over four
-       connections, so later messages join an open list and commit chained behind the head. The contexts are taken in
-       turn, so every context of every slice opens several times. About half of the events follow a stray of the same
-       message with a failed status, which one of the drop checks must catch, and up to one message in eight fails a
-       status. Every slice also sees opens of ``ctx`` at or above ``CONTEXTS``, and each sink is held in turn while every
-       slice holds records. Then every slice takes a ``CONN_SELECT`` capture while it commits a chain, and the captured
-       state and the drop counters are read back to back.
+       connections, so later messages join an open list. One event of each head waits until every other event of its
+       group of four connections has been accepted and has had 16 cycles to reach the slice, so the later messages are
+       ready first and commit chained behind the head. The contexts are taken in turn, so every context of every slice
+       opens several times. About half of the events follow a stray of the same message with a failed status, which one
+       of the drop checks must catch, and up to one message in eight fails a status. Every slice also sees opens of
+       ``ctx`` at or above ``CONTEXTS``, and each sink is held in turn while every slice holds records. Then every slice takes a ``CONN_SELECT`` capture while it commits a chain, and the captured
+       state and the drop counters are read back to back. Every context of every slice then commits as the only open
+       message of its connection, which opens again after it. Last, all twelve counters of every slice are read, the
+       frames ordered so that the eight nodes answer side by side.
      -
 
 Results
 -------
 
 Every run passes on the RTL with seed 1 in ``signoff run signoff/csb_top.toml --only design,bench``, which builds the
-bench with its own Verilator flags and a clock gate model derived from Liberty. It took 22.4 s of processor time for all
-runs. Every run also passes with seed 2 in a build with the same Verilator flags, and ``random`` with seeds 2
-to 4.
+bench with its own Verilator flags and a clock gate model derived from Liberty. The 58,143 ``clk`` cycles of all runs
+took 30.8 s of processor time there, and 34.1 s in the slice's bench check, which builds and runs the same
+bench. Every run also passes with seed 2 in the same build, and ``random`` with seeds 2 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -159,57 +171,59 @@ to 4.
      - figures and notes
    * - ``workload``
      - 3,255
-     - 1.3
+     - 2.1
      - ``slice_gbps`` 604.9 (1.0 message per cycle)
    * - ``latency``
      - 1,196
-     - 0.4
+     - 0.6
      - ``completion_latency_cycles`` 11
    * - ``b2b``
      - 3,462
-     - 1.2
+     - 1.7
      -
    * - ``reuse``
-     - 3,678
-     - 1.4
+     - 5,181
+     - 2.8
      - every reopen 16 cycles after the record, its duplicate accepted 1 cycle before the record
    * - ``errors``
      - 2,499
-     - 0.9
+     - 1.3
      -
    * - ``poison``
-     - 2,310
-     - 0.8
+     - 2,652
+     - 1.5
      - 6 completions passed held poison notices
    * - ``ring``
      - 7,746
-     - 3.1
+     - 4.1
      - ``ring_in_ready`` fell during 12 back-to-back core reads
    * - ``reset_core``
      - 4,614
-     - 1.8
+     - 2.5
      - reopen 17 cycles after the old ack, the guard counted from the cycle before the reset
    * - ``reset_ring``
      - 4,704
-     - 2.2
+     - 2.4
      -
    * - ``fairness``
-     - 2,445
-     - 0.9
+     - 3,507
+     - 2.0
      - the other head waited 10 to 13 cycles with 12 or 13 chained records ahead of it (22 cycles with ``cmpl`` ready
-       every second cycle)
+       every second cycle); every ``chain_rate`` chain left one record per cycle
    * - ``random``
      - 5,388
-     - 3.1
+     - 2.8
      -
    * - ``sweep``
-     - 14,560
-     - 5.4
+     - 13,939
+     - 7.0
      -
 
 The design simulates at about 2,000 ``clk`` cycles per second in this build, because the flops behind its clock gates are
-evaluated in Verilator's active region. A register ring access to a core register costs about 65 ``clk`` cycles, so the
-runs read counters only of the slices that they exercise.
+evaluated in Verilator's active region. A register ring access to a core register costs about 65 ``clk`` cycles, so
+most runs read counters only of the slices that they exercise. The sweep reads all of them, with nodes 8 down to 1
+taking one frame each in turn so that the nodes work side by side, and its 96 reads take about 2,400 cycles instead of
+about 6,200.
 
 Figures
 -------

@@ -134,6 +134,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - -
      - -
+   * - 107
+     - top
+     - full sign-off of the routed top, rebuilt from ``1bd5110``; IR fix probed after the tree
+     - -62.7 ps
+     - -534.5 ps
+     - -2.5 ps
+     - 0
+     - 0 (266 windows)
+     - 25,467 cells, 3,534 um2, IR 10.06%
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)

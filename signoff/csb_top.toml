@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain enters its slice and changes clock tree"
+
 # scan ports in functional mode: the specification budgets them in shift only,
 # so the SDC times them at the shift-mode share
 [[timing.port]]
@@ -52,3 +57,42 @@ input_ns = [0.0, 0.4]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n",
+      "u_west_reset_sync.first_stage", "u_west_reset_sync.sync_rst_n",
+      "u_north_reset_sync.first_stage", "u_north_reset_sync.sync_rst_n",
+      "u_east_reset_sync.first_stage", "u_east_reset_sync.sync_rst_n"]
+reason = "core reset, asserted asynchronously and released through csb_reset_sync, one copy for the core and one for each port edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+reason = "the raw reset enters each slice, which releases it through its own csb_reset_sync; the slice's own sign-off checks that chain as a reset crossing, and the top's check stops at the macro pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.first_stage", "u_ring_node.u_ring_reset_sync.sync_rst_n"]
+reason = "ring reset, released through csb_reset_sync on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_flop", "u_ring_node.ack_flop", "u_ring_node.up_flop"]
+reason = "four-phase request and acknowledge of the ring node, and the stretched core-up level, each through csb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.slot_data", "u_ring_node.ring_out_data"]
+to = ["u_ring_node.core_write_data", "u_ring_node.core_address", "u_ring_node.core_write"]
+reason = "the held frame is taken into clk on the synchronized request, and the ring holds it until the answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_data", "u_ring_node.answer_known"]
+to = ["u_ring_node.slot_data", "u_ring_node.ring_out_data"]
+reason = "the answer is written on clk before the acknowledge rises, and read on ring_clk after the synchronized acknowledge"

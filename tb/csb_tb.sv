@@ -72,13 +72,20 @@ module csb_tb;
   // edge, so that every asynchronous reset sees a falling edge. A reset that
   // is low from time 0 gives a simulator no event, and flops that start from
   // random values would then keep them until the first clock edge.
+  // A slice's ring reset comes from the hop before it, whose synchronizer
+  // starts at a random value, so it may see no falling edge and take the
+  // reset only at its first ring_clk edge. The design's assertions sample
+  // before that edge, so they are off until both clocks have run in reset.
   logic rst_n = 1;
   logic ring_rst_n = 1;
 
   initial begin
+    $assertoff;
     #0.1;
     rst_n = 0;
     ring_rst_n = 0;
+    #30.0;
+    $asserton;
   end
 
   initial begin
@@ -813,6 +820,21 @@ module csb_tb;
     end
   endtask
 
+  // until each item has been transferred at its port, valid and ready both high
+  task automatic wait_taken(stimulus items[$], int limit_cycles = 5000);
+    longint limit = cycle + limit_cycles;
+    foreach (items[i]) begin
+      while (items[i].accepted_cycle < 0) begin
+        if (cycle > limit) begin
+          fail($sformatf("stimulus for slice %0d ctx %0d on stream %0d not accepted", items[i].slice, items[i].ctx,
+                         items[i].stream));
+          return;
+        end
+        @(tick);
+      end
+    end
+  endtask
+
   function automatic bit inputs_empty();
     for (int k = 0; k < STREAMS; k++) if (queued(k) > 0 || presented[k] != null) return 0;
     return 1;
@@ -1015,6 +1037,26 @@ module csb_tb;
       values[i] = frames[i].answer_data;
     end
     if (!model.check_slice_counters(s, values, text)) fail($sformatf("slice %0d counters:%s", s, text));
+  endtask
+
+  // Every counter of every slice. The frames go to the farthest node first, so the eight nodes
+  // answer side by side.
+  task automatic check_every_slice_counters();
+    ring_frame frames[$];
+    for (int i = 0; i < SLICE_COUNTERS; i++)
+      for (int s = SLICES - 1; s >= 0; s--) frames.push_back(make_frame(s + 1, 0, REG_OPENS + 8'(i)));
+    ring_wait(frames);
+    for (int s = 0; s < SLICES; s++) begin
+      bit [15:0] values[SLICE_COUNTERS];
+      string text;
+      for (int i = 0; i < SLICE_COUNTERS; i++) begin
+        ring_frame f = frames[i * SLICES + SLICES - 1 - s];
+        if (f.answer_header[10:9] != RING_DONE)
+          fail($sformatf("slice %0d counter 0x%02h answered status %0d", s, REG_OPENS + i, f.answer_header[10:9]));
+        values[i] = f.answer_data;
+      end
+      if (!model.check_slice_counters(s, values, text)) fail($sformatf("slice %0d counters:%s", s, text));
+    end
   endtask
 
   task automatic check_top_counters();
@@ -1485,6 +1527,8 @@ module csb_tb;
     int index;
     bit verify;
     message h;
+    message held_back[$];
+    message drained[$];
 
     flood_stop = 0;
     fork
@@ -1547,6 +1591,34 @@ module csb_tb;
       end
       wait_left(h);
     end
+    wait_idle();
+
+    // Every context of every slice heads its own connection with one pipeline's events held back,
+    // verify on one pass and placement on the other, so its counts must keep it from committing.
+    // The second pass opens each context as soon as the first pass has released it.
+    for (int pass = 0; pass < 2; pass++) begin
+      message waiting[$];
+      if (pass == 1) drained = held_back;
+      for (int x = 0; x < CONTEXTS; x++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          open_message(h, {3'(s), 7'(x)}, 1 + below(3), 0, x);
+          if ((x + s + pass) % 2 == 0) send_events(h, -1, -1, 0, -1);
+          else send_events(h, -1, -1, -1, 0);
+          waiting.push_back(h);
+        end
+      end
+      wait_accepted();
+      wait_cycles(30);
+      foreach (waiting[i]) begin
+        h = waiting[i];
+        if (h.seen_cycle >= 0) fail($sformatf("slice %0d ctx %0d completed before its last event", h.slice, h.ctx));
+        if ((h.ctx + h.slice + pass) % 2 == 0) void'(send_verify(h, 0));
+        else void'(send_place(h, 0));
+      end
+      held_back = waiting;
+    end
+    wait_all_left(drained);
+    wait_all_left(held_back);
 
     wait_idle();
     check_slice_counters(3);
@@ -1560,6 +1632,7 @@ module csb_tb;
     message chain[$];
     message held[$];
     int completions_before;
+    int poisons_before;
     int passed;
 
     // cmpl0 held while slice 1 commits far more than its FIFO holds; events are still taken
@@ -1599,6 +1672,32 @@ module csb_tb;
     passed = records_out[1] - completions_before;
     note($sformatf("%0d completions on cmpl1 passed held poison notices", passed));
     if (passed == 0) fail("no completion passed the held poison port");
+    sink_hold_until[2] = 0;
+    wait_all_left(held);
+    wait_idle();
+
+    // Twelve poison notices from every slice with the poison port held, more than the buffers
+    // between a slice and the port hold, so each slice's commits stop with its poison queue full.
+    // Each queue then drains from full as the port opens.
+    held.delete();
+    sink_hold_until[2] = NEVER;
+    poisons_before = records_out[2];
+    for (int i = 0; i < 12; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        open_message(m, {3'(s), 7'd80}, 1 + below(2));
+        if (i == 0) begin
+          void'(send_verify(m, 0, s % 4, 0));
+          void'(send_place(m, 0, s % 4));
+          if (m.last_pkt != 0) send_events(m, -1, -1, 0, 0);
+        end else begin
+          send_events(m);
+        end
+        held.push_back(m);
+      end
+    end
+    wait_accepted(3000);
+    wait_cycles(100);
+    if (records_out[2] != poisons_before) fail("poison port transferred while held not ready");
     sink_hold_until[2] = 0;
     wait_all_left(held);
 
@@ -1928,6 +2027,127 @@ module csb_tb;
     sink_every[port] = 1;
   endtask
 
+  // A chain of one-packet messages per connection, the connections opening in turn so that their
+  // contexts interleave. Every event is sent but the placement ack of each head.
+  task automatic rate_chains(output message chain[$], output message heads[$], output stimulus sent[$],
+                             input bit [CONN_W-1:0] conns[$], input int length, input int contexts[$]);
+    message m;
+    chain.delete();
+    heads.delete();
+    sent.delete();
+    for (int i = 0; i < length; i++) begin
+      foreach (conns[k]) begin
+        open_message(m, conns[k], 1, 0, contexts.size() > 0 ? contexts[i] : -1);
+        chain.push_back(m);
+        sent.push_back(send_verify(m, 0));
+        if (i > 0) sent.push_back(send_place(m, 0));
+        else heads.push_back(m);
+      end
+    end
+  endtask
+
+  // One commit per cycle while any chain of the slice has a ready message, and a chain that gives
+  // way to another connection has run at least 8 commits.
+  function automatic void judge_rate(int s, message chain[$]);
+    message by_cycle[longint];
+    longint chain_end[int];
+    message previous;
+    int run = 0;
+
+    // cleared by a statement, because Verilator 5.046 keeps this handle from the previous call
+    previous = null;
+    foreach (chain[i]) begin
+      message m = chain[i];
+      by_cycle[m.seen_cycle] = m;
+      if (!chain_end.exists(int'(m.conn)) || m.seen_cycle > chain_end[int'(m.conn)])
+        chain_end[int'(m.conn)] = m.seen_cycle;
+    end
+    if (by_cycle.size() != chain.size()) fail($sformatf("slice %0d: two chained records seen in one cycle", s));
+    foreach (by_cycle[t]) begin
+      message m = by_cycle[t];
+      if (previous != null) begin
+        if (t != previous.seen_cycle + 1)
+          fail($sformatf("slice %0d: chained record %0d cycles after the one before", s, t - previous.seen_cycle));
+        if (m.conn != previous.conn) begin
+          if (chain_end[int'(previous.conn)] > previous.seen_cycle && run < 8)
+            fail($sformatf("slice %0d: chain of connection %0d gave way after %0d commits", s, previous.conn, run));
+          run = 0;
+        end
+      end
+      run++;
+      previous = m;
+    end
+  endfunction
+
+  // chain_rate steps, each a slice pair, shared by the thread that fills the chains and the one that
+  // releases them
+  localparam int RATE_PAIRS = SLICES / 2;
+  localparam int RATE_STEPS = 3 * RATE_PAIRS;
+  message rate_chain[2 * RATE_STEPS][$];
+  message rate_head[2 * RATE_STEPS][$];
+  stimulus rate_sent[RATE_STEPS][$];
+  int rate_prepared = 0;
+  int rate_released = 0;
+
+  task automatic rate_releases();
+    for (int step = 0; step < RATE_STEPS; step++) begin
+      while (rate_prepared <= step) @(tick);
+      wait_taken(rate_sent[step]);
+      wait_cycles(16);
+      // the heads' acks go ahead of the later pairs' events on their streams
+      for (int half = 0; half < 2; half++) begin
+        foreach (rate_head[2 * step + half][k]) begin
+          message h = rate_head[2 * step + half][k];
+          push_first(make_event(h, 0, half == 0 ? k : 3 - k, h.conn, h.ctx, 0, 1, 4'd0, 0, 0));
+        end
+      end
+      for (int half = 0; half < 2; half++) wait_all_left(rate_chain[2 * step + half]);
+      for (int half = 0; half < 2; half++) judge_rate(step % RATE_PAIRS + 4 * half, rate_chain[2 * step + half]);
+      rate_released++;
+    end
+  endtask
+
+  // Chains on every slice with cmpl always ready, released a slice pair at a time so that each
+  // completion port carries one slice. A single chain takes every context as a successor, and
+  // then three chains compete. A pair is released while the next pair's chains fill.
+  task automatic chain_rate();
+    int every[$];
+    int rest[$];
+    int none[$];
+
+    // Every context is a chained successor once. The long chain starts at context 0 and leaves out the
+    // last one, and the short chain takes both behind its head.
+    for (int x = 0; x < CONTEXTS - 1; x++) every.push_back(x);
+    rest = '{1, CONTEXTS - 1, 0};
+    rate_prepared = 0;
+    rate_released = 0;
+    fork
+      rate_releases();
+    join_none
+
+    for (int step = 0; step < RATE_STEPS; step++) begin
+      int round = step / RATE_PAIRS;
+      stimulus pair_sent[$];
+      for (int half = 0; half < 2; half++) begin
+        int s = step % RATE_PAIRS + 4 * half;
+        int i = 2 * step + half;
+        stimulus slice_sent[$];
+        bit [CONN_W-1:0] conns[$];
+        if (round < 2) conns.push_back({3'(s), 7'(110 + round)});
+        else for (int k = 0; k < 3; k++) conns.push_back({3'(s), 7'(112 + k)});
+        case (round)
+          0: rate_chains(rate_chain[i], rate_head[i], slice_sent, conns, every.size(), every);
+          1: rate_chains(rate_chain[i], rate_head[i], slice_sent, conns, rest.size(), rest);
+          default: rate_chains(rate_chain[i], rate_head[i], slice_sent, conns, 12, none);
+        endcase
+        pair_sent = {pair_sent, slice_sent};
+      end
+      rate_sent[step] = pair_sent;
+      rate_prepared++;
+    end
+    while (rate_released < RATE_STEPS) @(tick);
+  endtask
+
   task automatic test_fairness();
     int others[5] = '{0, 3, 4, 5, 7};
     fairness_round(2, 1, 1);
@@ -1936,6 +2156,9 @@ module csb_tb;
 
     // the round robin of every other slice
     foreach (others[i]) fairness_round(others[i], 1 + i % 3, 1);
+    wait_idle();
+
+    chain_rate();
     wait_idle();
     check_slice_counters(1);
   endtask
@@ -1984,8 +2207,9 @@ module csb_tb;
   endfunction
 
   // Connections go in groups of four. Every connection gets two or three messages, all opened
-  // before any event, and one event of the head goes out after the rest, so the later messages
-  // wait ready and commit chained behind it.
+  // before any event. One event of each head is held back until every other event of the group
+  // has been accepted and has reached the slice, so the later messages wait ready and commit
+  // chained behind their head.
   task automatic sweep_slice(int s);
     int serial = 0;
     for (int g = 0; g < CONNECTIONS; g += 4) begin
@@ -1994,6 +2218,7 @@ module csb_tb;
       message held_message[$];
       int held_code[$];
       int order[$];
+      stimulus sent[$];
       while (events_backlog()) @(tick);
       // the opens of the four connections take turns, so each list grows between opens of others
       for (int j = 0; j < 3; j++) begin
@@ -2029,20 +2254,22 @@ module csb_tb;
       end
       for (int u = 0; u < unit_code.size(); u++) order.push_back(u);
       order.shuffle();
-      foreach (order[i]) sweep_unit(unit_message[order[i]], unit_code[order[i]]);
-      foreach (held_code[i]) sweep_unit(held_message[i], held_code[i]);
+      foreach (order[i]) sent.push_back(sweep_unit(unit_message[order[i]], unit_code[order[i]]));
+      wait_taken(sent, 20000);
+      wait_cycles(16);
+      foreach (held_code[i]) void'(sweep_unit(held_message[i], held_code[i]));
     end
     sweep_running--;
   endtask
 
-  function automatic void sweep_unit(message m, int code);
+  function automatic stimulus sweep_unit(message m, int code);
     int p = code & 63;
     bit verify = code[6] == 0;
     int stream = (code >> 7) & 3;
     bit ok = !code[12];
     send_sweep_stray(m, (code >> 9) & 7, verify, stream, p);
-    if (verify) void'(send_verify(m, p, stream, ok));
-    else void'(send_place(m, p, stream, ok));
+    if (verify) return send_verify(m, p, stream, ok);
+    return send_place(m, p, stream, ok);
   endfunction
 
   // each sink in turn held for a while, the others throttled
@@ -2094,6 +2321,22 @@ module csb_tb;
     ring_run(frames);
   endtask
 
+  // Four connections of a slice take one message at a time, with the contexts in turn, so every
+  // context commits as the only open message of its connection and the connection then opens again.
+  task automatic sweep_tails(int s, int lane);
+    message m;
+    bit [CONN_W-1:0] conn = {3'(s), 7'(96 + lane)};
+    for (int x = lane; x < CONTEXTS; x += 4) begin
+      open_message(m, conn, 1 + below(3), 9'(random32()) & 9'h1FE, x);
+      send_events(m);
+      wait_left(m, 1000);
+    end
+    open_message(m, conn, 1);
+    send_events(m);
+    wait_left(m, 1000);
+    sweep_running--;
+  endtask
+
   task automatic test_sweep();
     message chains[SLICES][$];
     sweep_running = SLICES;
@@ -2116,6 +2359,24 @@ module csb_tb;
     for (int s = 0; s < SLICES; s++) sweep_capture(s, chains[s]);
     for (int s = 0; s < SLICES; s++) wait_all_left(chains[s]);
     wait_idle();
+
+    // every context as the tail of its connection
+    sweep_running = 4 * SLICES;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        fork
+          automatic int slice = s;
+          automatic int tail_lane = lane;
+          sweep_tails(slice, tail_lane);
+        join_none
+      end
+    end
+    wait_cycles(1);
+    while (sweep_running > 0) @(tick);
+    wait_idle();
+
+    // counters of every slice
+    check_every_slice_counters();
     check_top_counters();
   endtask
 

@@ -31,5 +31,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name slice -macro -cells $slice_masters -voltage_domains CORE \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,175 @@
+# Closing ECO of the routed top (A0), between the flow's fill copy and its final report
+#   make -f flow/stage.mk LEVEL=csb_top do-eco
+# It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long port and
+# slice-pin nets, clock nets routed on the thin layers, setup on the place* inputs and one hold endpoint.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    read_spef $spef
+}
+
+proc summary {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set tns [sta::total_negative_slack_cmd max]
+    puts [format "eco: %-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
+        [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# slew limit of the specification; the flow's estimates left it on long routed nets
+set slew_limit 150
+set_max_transition $slew_limit [current_design]
+
+# routed figures before the ECO
+extract 6_1_eco_before
+summary before
+report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/6_eco_slew_before.rpt
+
+# clock nets with a pin over the limit at the slow corner
+set clock_nets {}
+set stream [open $::env(REPORTS_DIR)/6_eco_slew_before.rpt]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+close $stream
+set clock_nets [lsort -unique $clock_nets]
+foreach net $clock_nets {
+    puts "eco: clock net [$net getName] over the limit, rerouted on M5 to M7"
+}
+
+remove_fillers
+global_route -start_incremental
+
+# cells as routed, to find what the repairs add, resize or move
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The lockup latch of chain 5 was stitched onto a leaf 100 um away: give it the nearest leaf of the register tree.
+foreach latch [get_cells -quiet scan_lockup_top_*] {
+    set inst [sta::sta_to_db_inst $latch]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] latch_x latch_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    set old_net [$clock_pin getNet]
+    if {$leaf_net ne $old_net} {
+        set driver [[$old_net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        set old_distance [expr {abs($driver_x - $latch_x) + abs($driver_y - $latch_y)}]
+        if {$old_distance > 2 * $best_distance && $old_distance > 40000} {
+            puts "eco: [$inst getName] CLK from [$old_net getName] to [$leaf_net getName]"
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            lappend clock_nets $old_net $leaf_net
+        }
+    }
+}
+
+# slew and capacitance, then setup and hold, with margins for the routing still to come
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 8
+
+# Endpoints that hold repair leaves (RSZ-0064) get buffers at the D pin, one a round.
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        set pin_name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        puts [format "eco: hold buffer eco_hold_%d at %s (%.1f ps)" $count $pin_name [expr {[$path_end slack] * 1e12}]]
+        incr count
+    }
+}
+
+# Only new and resized cells move in legalization.
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets of every new, resized or moved cell lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $touched] nets of new, resized or moved cells rerouted"
+
+# the clock nets go up to the wide layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+foreach net [lsort -unique [concat $touched $clock_nets]] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -save_guide_updates -verbose 1
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# routed figures after the ECO
+extract 6_1_eco_after
+summary after
+report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/6_eco_slew_after.rpt
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

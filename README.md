@@ -8,11 +8,16 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: the slice is signed off, the top is not.** `signoff run signoff/csb_slice.toml --record` on the slice
-rebuilt from commit `ed037f7` ended in SIGNOFF PASS (run 007, output `build/signoff/csb_slice.015`). The top has been
-placed, given its clock tree and globally routed without overflow on the final slice's views (runs/106); it was then
-detail-routed with 0 router markers and written to GDS at the end of the session (runs/106), but has no sign-off run. RTL freeze is declared at commit `ed037f7` (below). The ECO B0 has not started; its precount is taken
-for the slice only. Every open item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
+**Status: the slice is signed off, the top is not.** On this build machine both levels were rebuilt from the
+committed scripts of `1bd5110`. `signoff run signoff/csb_slice.toml` on the rebuilt slice, whose final database is
+identical byte for byte to the one of run 014, ended in SIGNOFF PASS (28 checks, runs/107). The top was routed with 0
+router markers and got its first full sign-off run (runs/107): DRC, LVS, levels, grid, power and the constraint checks
+pass, and it fails on setup (-62.7 ps at SS on the `place*` inputs), hold (-2.5 ps at FF), slew on long port and
+clock nets, one clock pin's slew, IR drop (10.06%), the slices' scan inputs in equivalence, and the record. After that
+run the bench, the top's crossing and latch lists and the top's power grid were fixed; the gate-level simulation,
+crossings and structure checks pass with the fixes, while the top rebuilt with the new grid is not signed off. The ECO
+B0 has not started; its precount is taken for both levels. Every open item stands in `signoff/pending` or in the review
+table (`doc/design_review.rst`).
 
 Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
 the counter addresses of `csb_slice_regs` written as one vector; the slice rebuilt from it gave a final database
@@ -28,8 +33,10 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
-| core clock at SS, top | 1.111 ns | -1.9 ps after the tree (placement parasitics); global route 0 overflow; not routed | runs/106, `8b4dabf` |
+| core clock at SS, top | 1.111 ns | -62.7 ps at sign-off (39 endpoints, `place*` and `ring_in` inputs); global route had +0.1 ps | runs/107, `1bd5110` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
+| hold at FF, top | >= 0 with 5 ps uncertainty | -2.5 ps at sign-off, `place1_valid` to `place_taken[1]` | runs/107, `1bd5110` |
+| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass | runs/107 |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
@@ -37,11 +44,11 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
-| routing layers | slice M1 to M6, top M1 to M7 | set in the flow and held by the floorplan checks; not yet judged by sign-off | runs/004, runs/101 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV), passes its share; top not run | runs/007 (sign-off run 014) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007 (run 015), `8b4dabf` |
-| hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing with 10 ps uncertainty; 292 nets over 100 ps at SS (22% of the 5% budget) | runs/207 |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes | `make mutants`, `4415478` |
+| routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 10.06% at sign-off with the slices' power, rows inside the slice grid's halo; the halo fix took the flow's probe from 11.7% to 0.36%, not signed off | runs/007, runs/107 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
+| hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%) | `make mutants` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
 ## Layout of the repository
