@@ -104,6 +104,29 @@ buffers, and reached +0.0 ps of setup in repair. Detailed routing then climbed t
 pass, with 250 nets of changed cells rerouted, and was stopped. The cause is not known yet. The script is not in the
 stage chain.
 
+Flat timing and scan shift
+--------------------------
+
+``make check-flat-timing`` read both final netlists from the sign-off runs, with each level's SS and FF parasitics
+and the slice's on all eight copies, one mode and corner a session. The script expected parasitics named
+``slow.spef`` and ``fast.spef`` and now reads the sign-off's ``SS.spef`` and ``FF.spef``.
+
+.. code-block:: text
+
+   flat_timing: func   slow     -70.5 ps     -953.4 ps     34.0 ps        0.0 ps
+   flat_timing: func   fast     153.7 ps        0.0 ps     -2.5 ps       -2.5 ps
+   flat_timing: shift  slow     452.1 ps        0.0 ps     38.6 ps        0.0 ps
+   flat_timing: shift  fast     767.9 ps        0.0 ps    -11.4 ps      -22.4 ps
+
+Every failing path is a ``place*`` input path of the top. The worst are the same as in the top's own run
+(``place1_valid`` to the north skid register at SS, to ``place_taken[1]`` at FF). Flat timing is 7.8 ps worse in
+setup and, in ``shift``, 8.9 ps worse in hold. No path inside a slice is among the five worst of any group.
+
+The scan shift simulation (``checks/scan_shift.py``) on the final netlists of both levels passed: 8 top chains of
+5,815 to 5,817 flops through their slices, with 7 lockup latches each, and 4 slice chains of 1,329 flops. The
+four-state simulation of the slice's final netlist passed (8 control outputs known after reset). The top's final
+netlist has not been simulated in four-state.
+
 B0 precount of the top
 ----------------------
 
