@@ -262,3 +262,15 @@ The bench takes these readings of *Lyndon-CSB interface*:
   ``CORE_STATUS`` and the captured registers are not made.
 - A counter written over the ring counts on from the written value.
 - A core read in flight as the core enters reset may be answered ``DONE`` or ``CORE_RESET``.
+
+Mutants that survive
+--------------------
+
+The sign-off's mutant check at ``8d4f1c5`` catches every mutant of the top's draw (30 of 30) and 18 of the 20 in the
+control set. Two control mutants survive:
+
+- ``!busy`` held at 1 in the ring node's ``take_request`` (``csb_ring_node``). A new request also needs ``armed``,
+  which returns only after the request has been seen low, so we believe no port sequence reaches the difference. This
+  has not been proved.
+- ``advance`` held at 1 in ``csb_round_robin``. It only changes which of several ready connections is served next.
+  The interface leaves that order free and bounds only the wait, which the ``fairness`` run still checks.

@@ -62,7 +62,8 @@ has been done:
      - Only the stale pending row failed. It is removed.
    * - mutants
      - 25 of 30 (bench of ``1bd5110``)
-     - The new bench tests catch 30 of 30 (control 18 of 20) in ``signoff run --only mutants`` on the new bench.
+     - The new bench tests catch 30 of 30 (control 18 of 20), ``signoff run signoff/csb_top.toml --only mutants -j 4``
+       at ``8d4f1c5`` (``build/signoff/csb_top.mutants``).
    * - record
      - no row for the top
      - Written at the first passing run.
@@ -124,8 +125,8 @@ setup and, in ``shift``, 8.9 ps worse in hold. No path inside a slice is among t
 
 The scan shift simulation (``checks/scan_shift.py``) on the final netlists of both levels passed: 8 top chains of
 5,815 to 5,817 flops through their slices, with 7 lockup latches each, and 4 slice chains of 1,329 flops. The
-four-state simulation of the slice's final netlist passed (8 control outputs known after reset). The top's final
-netlist has not been simulated in four-state.
+four-state simulation passed on the final netlists, 8 control outputs of the slice and 14 of the top (with the
+slice's netlist in it) known after reset.
 
 B0 precount of the top
 ----------------------

@@ -48,7 +48,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 10.06% at sign-off with the slices' power, rows inside the slice grid's halo; the halo fix took the flow's probe from 11.7% to 0.36%, not signed off | runs/007, runs/107 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%) | `make mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
 ## Layout of the repository
@@ -83,4 +83,5 @@ On a clean clone of commit `ddb287c` with `HOME` unset, `.ci/run` (which calls `
 the top's detailed routing and a slice sign-off running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
-(`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7`.
+(`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7` and on the final netlists of both
+levels from run 107.
