@@ -102,8 +102,11 @@ setup with a 15 ps margin, hold with an 8 ps margin and a buffer at each endpoin
 to its nearest leaf, and the clock nets over the limit rerouted on M5 to M7. Its first trial on the routed top read
 -55.3 ps of setup and -7.1 ps of hold with OpenRCX parasitics, resized 327 cells, added 3 slew buffers and 4 hold
 buffers, and reached +0.0 ps of setup in repair. Detailed routing then climbed to 422,266 markers at 40% of its first
-pass, with 250 nets of changed cells rerouted, and was stopped. The cause is not known yet. The script is not in the
-stage chain.
+pass, with 250 nets of changed cells rerouted, and was stopped. The trial had also limited clock nets to M5 to M7 with
+``set_routing_layers -clock``, which binds every leaf net too, so that line was dropped. A second trial without it went
+the same way (316,305 markers at 30%, 422,291 at 40%) and was stopped, while a reroute of the same database with no
+change at all (``remove_fillers``, incremental global routing, ``detailed_route``) stood at 71 markers at 30%. The
+cause lies in one of the ECO's edits and has not been found. The script is not in the stage chain.
 
 Flat timing and scan shift
 --------------------------

@@ -52,7 +52,7 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 set clock_nets [lsort -unique $clock_nets]
 foreach net $clock_nets {
-    puts "eco: clock net [$net getName] over the limit, rerouted on M5 to M7"
+    puts "eco: clock net [$net getName] over the limit, rerouted"
 }
 
 remove_fillers
@@ -150,8 +150,8 @@ foreach inst [$block getInsts] {
 set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets of new, resized or moved cells rerouted"
 
-# the clock nets go up to the wide layers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+# Rerouted nets keep the flow's layer range. A clock range in set_routing_layers would
+# also bind every leaf net, whose sinks sit on M1, and the router then fails on all of them.
 foreach net [lsort -unique [concat $touched $clock_nets]] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
