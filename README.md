@@ -79,8 +79,8 @@ project's sign-off.
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
 
-On a clean clone of commit `ddb287c` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 17 min 29 s, with
-the top's detailed routing and a slice sign-off running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `b8377a6` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 29 min 13 s
+("ci: 4 passed, 0 failed"), over the 20-minute aim, with a top rebuild running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7` and on the final netlists of both
