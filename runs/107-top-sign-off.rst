@@ -82,8 +82,10 @@ the channels next to the slices:
 The slices' macro grid in ``flow/csb_top/pdn.tcl`` had a halo of 2 um, in which pdngen drops the top's straps. The
 rows in it got no M2-to-M5 vias and were fed along the thin M1 and M2 rails from the channel ends. The halo is now
 0.5 um. With the flow's own ``analyze_power_grid`` on the top's cells after the clock tree (placement parasitics,
-the same script on both databases), the worst drop went from 11.74% to 0.36%. The top has been rebuilt from the
-floorplan with the new halo, and that build has not been signed off.
+the same script on both databases), the worst drop went from 11.74% to 0.36%. The top was then
+rebuilt from the floorplan with the new halo (same scripts otherwise, four threads, in a build folder of its own). It
+routed with 0 router markers and 369,691 um of wire. The flow's final report, which counts the top's own cells only,
+read a worst drop of 0.57% (3.6 mV), where the build with the 2 um halo read 17.78%. That build has not been signed off.
 
 Gate-level simulation
 ---------------------
