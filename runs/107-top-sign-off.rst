@@ -85,7 +85,10 @@ rows in it got no M2-to-M5 vias and were fed along the thin M1 and M2 rails from
 the same script on both databases), the worst drop went from 11.74% to 0.36%. The top was then
 rebuilt from the floorplan with the new halo (same scripts otherwise, four threads, in a build folder of its own). It
 routed with 0 router markers and 369,691 um of wire. The flow's final report, which counts the top's own cells only,
-read a worst drop of 0.57% (3.6 mV), where the build with the 2 um halo read 17.78%. That build has not been signed off.
+read a worst drop of 0.57% (3.6 mV), where the build with the 2 um halo read 17.78%. The sign-off's IR check alone on
+that build (``signoff run signoff/csb_top.toml --only ir -j 4``, slices' workload power in) read 2.45% on VDD (17.2 mV
+at slice 6) and 3.39% on VSS (23.7 mV at a tree buffer at y = 170.64 um, again by a north slice), better than 10.06%
+and 9.54% but still over the top's 1.5% share. The rest of that build has not been signed off.
 
 Gate-level simulation
 ---------------------

@@ -45,7 +45,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 10.06% at sign-off with the slices' power, rows inside the slice grid's halo; the halo fix took the flow's probe from 11.7% to 0.36% and the rebuilt top's routed flow report from 17.78% to 0.57% (top cells only), not signed off | runs/007, runs/107 |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 10.06% at sign-off with the slices' power, rows inside the slice grid's halo; the halo fix took the flow's probe from 11.7% to 0.36% and on the rebuilt top the sign-off's ir check alone reads 2.45% VDD and 3.39% VSS, still over the share | runs/007, runs/107 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
