@@ -1,6 +1,6 @@
 # Closing ECO of the routed top (A0), between the flow's fill copy and its final report
-#   make -f flow/stage.mk LEVEL=csb_top do-eco
-# It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long port and
+# It is not in the stage chain yet. Trials ran it with ORFS's run target (RUN_SCRIPT) on a copy of the routed top
+# after do-6_1_fill, then do-6_final.sdc, do-6_report and do-gds. It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long port and
 # slice-pin nets, clock nets routed on the thin layers, setup on the place* inputs and one hold endpoint.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -150,8 +150,7 @@ foreach inst [$block getInsts] {
 set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets of new, resized or moved cells rerouted"
 
-# Rerouted nets keep the flow's layer range. A clock range in set_routing_layers would
-# also bind every leaf net, whose sinks sit on M1, and the router then fails on all of them.
+# Rerouted nets keep the flow's layer range. A clock range in set_routing_layers binds every leaf net too.
 foreach net [lsort -unique [concat $touched $clock_nets]] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
