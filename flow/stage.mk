@@ -34,9 +34,16 @@ do-grt:
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# do-finish writes no GDS, so the merge runs after it.
+# do-finish writes no GDS, so the merge runs after it. A level may repair its
+# routed database between the fill and the final report (flow/LEVEL/final_eco.tcl),
+# on parasitics extracted in a session of their own (flow/LEVEL/final_extract.tcl).
+ECO_SCRIPT = $(wildcard $(CURDIR)/flow/$(LEVEL)/final_eco.tcl)
 do-final:
-	$(ORFS) do-finish do-gds
+	$(if $(ECO_SCRIPT),$(ORFS) do-6_1_fill do-6_1_fill.sdc \
+		&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/final_extract.tcl RUN_LOG_NAME_STEM=6_extract \
+		&& $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
+		&& $(ORFS) do-6_final.sdc do-6_report elapsed,$(ORFS) do-finish)
+	$(ORFS) do-gds
 
 # The slice's abstract and timing views for the top, one session a corner: with
 # several corners loaded the fast view gets the slow clock-to-output.

@@ -2,7 +2,7 @@
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
-export NUM_CORES = 4
+export NUM_CORES = 8
 include $(PROJECT_DIR)/flow/common.mk
 
 export DESIGN_NAME = csb_top

@@ -282,6 +282,55 @@ if {$result != 0} {
 }
 utl::info FLW 966 "cts: $joined leaf buffers moved into the port fences"
 
+# Long clock wires
+# The routed top of runs/107 had 208 to 257 ps of slew on the clock port
+# ring_clk, which ran from the south edge to the root buffer at the centre, and
+# on tree nets that ran 150 um from a tree buffer to the slices' clock pins.
+# The wire from each clock port to its root is buffered every 50 um, and each
+# load of a tree net that lies more than 60 um from its driver gets a buffer
+# half-way, before the balancing below measures the tree.
+repair_clock_nets -max_wire_length 50
+set split 0
+foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
+    set units [$::block getDbUnitsPerMicron]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 60 * $units} {
+            continue
+        }
+        set load ""
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[sta::sta_to_db_pin $pin] eq $iterm} {
+                set load $pin
+            }
+        }
+        if {$load eq ""} {
+            error "cts: no timing pin for a load of [$net getName]"
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load \
+            -location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]] \
+            -buffer_name clksplit_$split -net_name clknet_split_$split
+        incr split
+    }
+}
+utl::info FLW 969 "cts: $split buffers half-way on clock wires over 60 um"
+set result [catch {detailed_placement} message]
+if {$result != 0} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error "detailed placement failed after the clock wire buffers: $message"
+}
+
 # Port budgets count from the mean clock arrival at the port registers, which
 # exists only now, so the constraints are read again against the built tree.
 # The delay buffers below move every top register alike, so the reference
@@ -336,6 +385,13 @@ foreach clock {clk ring_clk} {
             }
             set iterm [[$::block findInst $name] findITerm $clock]
             lassign [$iterm getAvgXY] found x y
+            # half-way from the pin's driver, so that neither wire is long
+            set driver [driver_of [$iterm getNet]]
+            if {$driver ne ""} {
+                lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
             set units [$::block getDbUnitsPerMicron]
             insert_buffer -buffer_cell $delay_master -load_pins [get_pins -of_objects [get_cells $name] -filter "name == $clock"] \
                 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
@@ -353,6 +409,43 @@ foreach clock {clk ring_clk} {
     }
 }
 utl::info FLW 965 "cts: $inserted delay buffers at the slices' clock pins"
+
+# The north branch at the mean
+# Built at the depth of the old leaves, the north branch still clocked the
+# north port registers 83 ps before the mean arrival at SS in runs/107, which
+# cost the place* inputs as much setup. Delay buffers ahead of its root move
+# the branch to within 10 ps of the mean.
+proc north_offset {} {
+    set top_mean [mean_clock_arrival clk slow]
+    set total 0.0
+    set count 0
+    foreach net [$::block getNets] {
+        if {![regexp {^clknet_north_[0-9]+$} [$net getName]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]
+            set total [expr {$total + [sta::time_sta_ui $arrival]}]
+            incr count
+        }
+    }
+    set offset [expr {$total / $count - $top_mean}]
+    utl::info FLW 973 [format "cts: north port registers %+.1f ps against the mean at slow (%d registers)" $offset $count]
+    return $offset
+}
+set north_root [$::block findInst clkbuf_north_root]
+set inserted 0
+while {[north_offset] < -10.0 && $inserted < 8} {
+    set root_pin [get_pins clkbuf_north_root/A]
+    lassign [$north_root getLocation] x y
+    set units [$::block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clkdelay_north_$inserted -net_name clknet_delay_north_$inserted
+    incr inserted
+    estimate_parasitics -placement
+}
+utl::info FLW 974 "cts: $inserted delay buffers ahead of the north branch"
 
 estimate_parasitics -placement
 clock_offset clk repair

@@ -118,10 +118,11 @@ foreach chain {0 4 1 5 2 6 3 7} {
     incr index
 }
 
-# Chain k runs from scan_in[k] through the top's clk flops of its group and a
-# lockup latch into slice k, whose four chains the RTL joins and each of which
-# ends on the slice's own lockup latch, then through the top's ring_clk flops
-# of its group to scan_out[k].
+# Chain k runs from scan_in[k] straight into slice k, as the RTL ties them,
+# through the slice's four chains, which the RTL joins and each of which ends
+# on the slice's own lockup latch, then through the top's clk flops of its
+# group, a lockup latch on the last one's leaf clock, and the top's ring_clk
+# flops of its group to scan_out[k].
 set report [open $::env(SCAN_CHAIN_FILE) w]
 puts $report "# Written by flow/csb_top/place_scan_stitch.tcl: chain, position, instance, master, clock, inversions from scan_in"
 puts $report "# SDFH has only QN, so every flop inverts; lockup latches (DLLx1, open while CLK is low) do not. A slice row"
@@ -139,12 +140,28 @@ dict for {chain slice} $slices {
     set position 0
     set inversions 0
 
-    # top clk flops, then a lockup latch on the last one's leaf clock
-    lassign [scan_centre [$slice_in getBBox]] pin_x pin_y
-    set core_path [scan_path_to [dict get $core_groups $chain] $pin_x $pin_y]
+    # The slice comes first: the RTL ties scan_in[k] to slice k's scan_in[0], and the slice's chains end on
+    # its own lockup latch, which holds for whatever clock tree comes next.
+    set launch {}
+    foreach edge [get_timing_edges -to [get_pins "$slice_name/scan_out\[3\]"]] {
+        lappend launch [get_full_name [get_property $edge from_pin]]
+    }
+    puts $report "$chain\t$position\t$slice_name\tcsb_slice\t[join [lsort -unique $launch] ,]\t$inversions"
+    incr position
+
+    # then the top's clk flops, from next to the slice's scan_out pin, and a lockup latch beside the last one on
+    # its leaf clock, then the top's ring_clk flops, ending on scan_out[k]
+    lassign [scan_centre [$slice_out getBBox]] pin_x pin_y
+    set core_path [lreverse [scan_path_to [dict get $core_groups $chain] $pin_x $pin_y]]
     if {[llength $core_path]} {
-        set net [$scan_in getNet]
-        $slice_in disconnect
+        lassign [lrange [lindex $core_path end] 1 2] pin_x pin_y
+    }
+    set ring_path [lreverse [scan_path_to [dict get $ring_groups $chain] $pin_x $pin_y]]
+    if {[llength $core_path] + [llength $ring_path]} {
+        set out_net [$slice_out getNet]
+        $slice_out disconnect
+        set net [odb::dbNet_create $block "${slice_name}_scan_out_3"]
+        $slice_out connect $net
         foreach flop $core_path {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $net
@@ -157,36 +174,20 @@ dict for {chain slice} $slices {
             puts $report "$chain\t$position\t[$inst getName]\t[[$inst getMaster] getName]\tclk\t$inversions"
             incr position
         }
-        set leaf [lindex [scan_clock_of [[lindex $core_path end 0] findITerm CLK]] 1]
-        set name "scan_lockup_top_${chain}"
-        set latch [odb::dbInst_create $block $latch_master $name]
-        [$latch findITerm D] connect $net
-        [$latch findITerm CLK] connect $leaf
-        set net [odb::dbNet_create $block "${name}_q"]
-        [$latch findITerm Q] connect $net
-        $slice_in connect $net
-        $latch setLocation $pin_x $pin_y
-        $latch setPlacementStatus PLACED
-        puts $report "$chain\t$position\t$name\tDLLx1_ASAP7_75t_R\tclk\t$inversions"
-        incr position
-    }
-
-    # the slice, whose chains end on its own lockup latch
-    set launch {}
-    foreach edge [get_timing_edges -to [get_pins "$slice_name/scan_out\[3\]"]] {
-        lappend launch [get_full_name [get_property $edge from_pin]]
-    }
-    puts $report "$chain\t$position\t$slice_name\tcsb_slice\t[join [lsort -unique $launch] ,]\t$inversions"
-    incr position
-
-    # top ring_clk flops, ending on scan_out[k]
-    lassign [scan_centre [$slice_out getBBox]] pin_x pin_y
-    set ring_path [lreverse [scan_path_to [dict get $ring_groups $chain] $pin_x $pin_y]]
-    if {[llength $ring_path]} {
-        set out_net [$slice_out getNet]
-        $slice_out disconnect
-        set net [odb::dbNet_create $block "${slice_name}_scan_out_3"]
-        $slice_out connect $net
+        if {[llength $core_path] && [llength $ring_path]} {
+            set last [lindex $core_path end 0]
+            set leaf [lindex [scan_clock_of [$last findITerm CLK]] 1]
+            set name "scan_lockup_top_${chain}"
+            set latch [odb::dbInst_create $block $latch_master $name]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect $leaf
+            set net [odb::dbNet_create $block "${name}_q"]
+            [$latch findITerm Q] connect $net
+            $latch setLocation {*}[$last getLocation]
+            $latch setPlacementStatus PLACED
+            puts $report "$chain\t$position\t$name\tDLLx1_ASAP7_75t_R\tclk\t$inversions"
+            incr position
+        }
         foreach flop $ring_path {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $net

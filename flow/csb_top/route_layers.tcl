@@ -6,3 +6,4 @@
 # uses under a quarter of its tracks, so the reduction is 15% here. The
 # platform sets its figure at the floorplan, which would also steer the placer.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+source [file join [file dirname [info script]] route_port_buffers.tcl]

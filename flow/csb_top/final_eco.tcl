@@ -1,13 +1,16 @@
 # Closing ECO of the routed top (A0), between the flow's fill copy and its final report
-# It is not in the stage chain yet. Trials ran it with ORFS's run target (RUN_SCRIPT) on a copy of the routed top
-# after do-6_1_fill, then do-6_final.sdc, do-6_report and do-gds. It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long port and
-# slice-pin nets, clock nets routed on the thin layers, setup on the place* inputs and one hold endpoint.
+# flow/stage.mk runs it in the final stage after final_extract.tcl, and before do-6_final.sdc, do-6_report and
+# do-gds. It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long
+# port and slice-pin nets, clock nets routed on the thin layers, setup on the place* inputs and one hold endpoint.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# extract_parasitics drops the router's patches from the database, so the
+# routed figures before the ECO come from final_extract.tcl's parasitics of the
+# same wires, and the extraction after it runs once the database is written.
 proc extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -29,7 +32,7 @@ set slew_limit 150
 set_max_transition $slew_limit [current_design]
 
 # routed figures before the ECO
-extract 6_1_eco_before
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
 summary before
 report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/6_eco_slew_before.rpt
 
@@ -97,15 +100,18 @@ foreach latch [get_cells -quiet scan_lockup_top_*] {
     }
 }
 
-# slew and capacitance, then setup and hold, with margins for the routing still to come
+# slew and capacitance, then setup and hold. The margins cover the routing
+# still to come and the sign-off's view: on the routed top of runs/107 the
+# sign-off read setup 24 ps worse than the flow's final report (-62.7 against
+# -38.9 ps) and hold 12 ps worse.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 25 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 12
 
 # Endpoints that hold repair leaves (RSZ-0064) get buffers at the D pin, one a round.
 set count 0
 for {set round 0} {$round < 3} {incr round} {
-    foreach path_end [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 8 -group_path_count 100 -endpoint_path_count 1] {
         set pin [$path_end pin]
         set pin_name [get_full_name $pin]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -158,17 +164,17 @@ foreach net [lsort -unique [concat $touched $clock_nets]] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # routed figures after the ECO
 extract 6_1_eco_after
 summary after
 report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/6_eco_slew_after.rpt
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
