@@ -289,10 +289,12 @@ utl::info FLW 966 "cts: $joined leaf buffers moved into the port fences"
 # The wire from each clock port to its root is buffered every 50 um, and each
 # load of a tree net that lies more than 60 um from its driver gets a buffer
 # half-way, before the balancing below measures the tree.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 set split 0
 foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    # the tree builder's nets, which it does not mark as clock nets
+    if {![string match clknet_* [$net getName]] || [llength [$net getBTerms]]} {
         continue
     }
     set driver [driver_of $net]
@@ -310,7 +312,7 @@ foreach net [$::block getNets] {
             continue
         }
         set load ""
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        foreach pin [get_pins -of_objects [get_nets -quiet [$net getName]]] {
             if {[sta::sta_to_db_pin $pin] eq $iterm} {
                 set load $pin
             }

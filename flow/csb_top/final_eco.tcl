@@ -100,6 +100,62 @@ foreach latch [get_cells -quiet scan_lockup_top_*] {
     }
 }
 
+# North port registers outside the north branch
+# At global routing in run 108, place_taken[0..3] hung on leaves of the main
+# tree 104 ps after the mean arrival at FF, while the north skid registers
+# that the same place*_valid inputs reach were clocked 54 ps before it at SS.
+# Hold repair put its buffers on the shared input nets, and those cost the
+# skid paths their setup (-52.5 ps). Every register that a place* input
+# reaches and that lies within 40 um of a leaf of the north branch moves onto
+# the nearest such leaf.
+set north_leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_north_[0-9]+$} [$inst getName]]} {
+        lappend north_leaves $inst
+    }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports -filter "direction == input" place*] -path_delay max \
+        -group_path_count 5000 -endpoint_path_count 1] {
+    if {[catch {get_cells -of_objects [$path_end pin]} cell] || $cell eq ""} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        lappend port_registers $inst
+    }
+}
+set moved 0
+foreach inst [lsort -unique $port_registers] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+            || [string match clknet_north_* [[$clock_pin getNet] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 40000
+    foreach leaf $north_leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    set old_net [$clock_pin getNet]
+    set leaf_net [[$best findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    lappend clock_nets $old_net $leaf_net
+    puts "eco: [$inst getName] CLK from [$old_net getName] to [$leaf_net getName]"
+    incr moved
+}
+puts "eco: $moved port registers moved onto the north branch"
+
 # slew and capacitance, then setup and hold. The margins cover the routing
 # still to come and the sign-off's view: on the routed top of runs/107 the
 # sign-off read setup 24 ps worse than the flow's final report (-62.7 against
@@ -111,7 +167,7 @@ repair_timing -hold -hold_margin 12
 # Endpoints that hold repair leaves (RSZ-0064) get buffers at the D pin, one a round.
 set count 0
 for {set round 0} {$round < 3} {incr round} {
-    foreach path_end [find_timing_paths -path_delay min -slack_max 8 -group_path_count 100 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
         set pin [$path_end pin]
         set pin_name [get_full_name $pin]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
