@@ -450,8 +450,9 @@ Top core registers:
 Scan
 ----
 
-Each slice has four chains and the top has eight. Top chain ``k`` runs from ``scan_in[k]`` through the top's own ``clk``
-flops of that chain, the four chains of slice ``k`` and then any ring flops of the top, to ``scan_out[k]``. The chains are
+Each slice has four chains and the top has eight. Top chain ``k`` runs from ``scan_in[k]`` straight into slice ``k``,
+through its four chains, then through the top's own ``clk`` flops of that chain and any ring flops of the top, to
+``scan_out[k]``. The chains are
 built from flops whose scan output is inverted, so a chain may invert its data; the chain order and inversion are written
 by the flow. Reset synchronizers and clock-crossing synchronizers are not on a chain.
 

@@ -435,8 +435,9 @@ Scan
 ----
 
 Scan uses SDFHx1 flops, whose only output is inverted, so a chain may invert its data. Each slice has four chains
-(``scan_in[3:0]``, ``scan_out[3:0]``) and the top eight. Top chain k runs through the top's own ``clk`` flops of that
-chain, then slice k's four chains, then any of the top's ``ring_clk`` flops, so one top chain is about one slice long. A
+(``scan_in[3:0]``, ``scan_out[3:0]``) and the top eight. Top chain k runs from ``scan_in[k]`` into slice k's four
+chains, as the RTL ties them, then through the top's own ``clk`` flops of that chain and any of the top's ``ring_clk``
+flops, so one top chain is about one slice long. A
 lockup latch (DLLx1) sits wherever a chain passes from one clock tree to another, between domains or between levels
 (review R11). Reset and crossing synchronizers are not on a chain. ``scan_out`` carries the last flop of its chain and
 has no meaning in ``func``. The flow writes each chain's order and inversion for the shift simulation.
