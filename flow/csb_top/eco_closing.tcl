@@ -1,6 +1,6 @@
 # Closing ECO of the routed top (A0), between the flow's fill copy and its final report
-# flow/stage.mk runs it in the final stage after final_extract.tcl, and before do-6_final.sdc, do-6_report and
-# do-gds. It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long
+# A trial outside the stage chain: runs/108 ran it with ORFS's run target on a copy of the routed top, after
+# do-6_1_fill and final_extract.tcl, then do-6_final.sdc, do-6_report and do-gds. It reads and writes 6_1_fill.odb. The first sign-off of the routed top (runs/107) found slew on long
 # port and slice-pin nets, clock nets routed on the thin layers, setup on the place* inputs and one hold endpoint.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -56,48 +56,6 @@ close $stream
 set clock_nets [lsort -unique $clock_nets]
 foreach net $clock_nets {
     puts "eco: clock net [$net getName] over the limit, rerouted"
-}
-
-remove_fillers
-global_route -start_incremental
-
-# cells as routed, to find what the repairs add, resize or move
-set routed [dict create]
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# The lockup latch of chain 5 was stitched onto a leaf 100 um away: give it the nearest leaf of the register tree.
-foreach latch [get_cells -quiet scan_lockup_top_*] {
-    set inst [sta::sta_to_db_inst $latch]
-    set clock_pin [$inst findITerm CLK]
-    lassign [$inst getLocation] latch_x latch_y
-    set best ""
-    set best_distance 1e12
-    foreach leaf [$block getInsts] {
-        if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} {
-            continue
-        }
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set leaf_net [[$best findITerm Y] getNet]
-    set old_net [$clock_pin getNet]
-    if {$leaf_net ne $old_net} {
-        set driver [[$old_net getFirstOutput] getInst]
-        lassign [$driver getLocation] driver_x driver_y
-        set old_distance [expr {abs($driver_x - $latch_x) + abs($driver_y - $latch_y)}]
-        if {$old_distance > 2 * $best_distance && $old_distance > 40000} {
-            puts "eco: [$inst getName] CLK from [$old_net getName] to [$leaf_net getName]"
-            $clock_pin disconnect
-            $clock_pin connect $leaf_net
-            lappend clock_nets $old_net $leaf_net
-        }
-    }
 }
 
 # North port registers outside the north branch
@@ -156,18 +114,85 @@ foreach inst [lsort -unique $port_registers] {
 }
 puts "eco: $moved port registers moved onto the north branch"
 
+# Hold buffers right behind a place* input port delay every path from it. With
+# place_taken on the north branch they are no longer needed there, and the
+# endpoints that still need hold get buffers of their own below. The buffers
+# go before incremental routing starts, which remove_buffers does not take
+# (GRT-0703); the port nets they leave are rerouted whole.
+set port_nets {}
+set port_holds {}
+foreach port [get_ports -filter "direction == input" place*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match hold* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend port_holds [$inst getName]
+            lappend port_nets $net
+        }
+    }
+}
+if {[llength $port_holds]} {
+    puts "eco: [llength $port_holds] hold buffers behind place* inputs removed"
+    remove_buffers {*}$port_holds
+}
+
+remove_fillers
+global_route -start_incremental
+
+# cells as routed, to find what the repairs add, resize or move
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The lockup latch of chain 5 was stitched onto a leaf 100 um away: give it the nearest leaf of the register tree.
+foreach latch [get_cells -quiet scan_lockup_top_*] {
+    set inst [sta::sta_to_db_inst $latch]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] latch_x latch_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    set old_net [$clock_pin getNet]
+    if {$leaf_net ne $old_net} {
+        set driver [[$old_net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        set old_distance [expr {abs($driver_x - $latch_x) + abs($driver_y - $latch_y)}]
+        if {$old_distance > 2 * $best_distance && $old_distance > 40000} {
+            puts "eco: [$inst getName] CLK from [$old_net getName] to [$leaf_net getName]"
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            lappend clock_nets $old_net $leaf_net
+        }
+    }
+}
+
 # slew and capacitance, then setup and hold. The margins cover the routing
 # still to come and the sign-off's view: on the routed top of runs/107 the
 # sign-off read setup 24 ps worse than the flow's final report (-62.7 against
 # -38.9 ps) and hold 12 ps worse.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 25 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 12
+# Upsizing was left out after a trial in run 108: 794 cells grown in the north
+# margin rerouted 42 port nets through detours of up to 80 fF, and setup fell to
+# -1.5 ns.
+repair_timing -setup -setup_margin 25 -sequence "unbuffer,swap"
 
-# Endpoints that hold repair leaves (RSZ-0064) get buffers at the D pin, one a round.
+# Hold: a buffer at the D pin of each endpoint under 8 ps, one a round, so that
+# none lands on a net that other paths share.
 set count 0
-for {set round 0} {$round < 3} {incr round} {
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+for {set round 0} {$round < 4} {incr round} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 8 -group_path_count 500 -endpoint_path_count 1] {
         set pin [$path_end pin]
         set pin_name [get_full_name $pin]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -178,6 +203,7 @@ for {set round 0} {$round < 3} {incr round} {
         incr count
     }
 }
+summary repaired
 
 # Only new and resized cells move in legalization.
 set kept {}
@@ -213,7 +239,7 @@ set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets of new, resized or moved cells rerouted"
 
 # Rerouted nets keep the flow's layer range. A clock range in set_routing_layers binds every leaf net too.
-foreach net [lsort -unique [concat $touched $clock_nets]] {
+foreach net [lsort -unique [concat $touched $clock_nets $port_nets]] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
