@@ -143,6 +143,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 (266 windows)
      - 25,467 cells, 3,534 um2, IR 10.06%
+   * - 108
+     - top
+     - rebuilt with the slice-centre grid, slice-first scan and port buffers, full sign-off; ECO trials outside the chain
+     - -48.7 ps
+     - -662.6 ps
+     - -3.1 ps
+     - 0
+     - 0 (266 windows)
+     - 3,567 um2, IR 0.83%
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)

@@ -8,16 +8,17 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: the slice is signed off, the top is not.** On this build machine both levels were rebuilt from the
-committed scripts of `1bd5110`. `signoff run signoff/csb_slice.toml` on the rebuilt slice, whose final database is
-identical byte for byte to the one of run 014, ended in SIGNOFF PASS (28 checks, runs/107). The top was routed with 0
-router markers and got its first full sign-off run (runs/107): DRC, LVS, levels, grid, power and the constraint checks
-pass, and it fails on setup (-62.7 ps at SS on the `place*` inputs), hold (-2.5 ps at FF), slew on long port and
-clock nets, one clock pin's slew, IR drop (10.06%), the slices' scan inputs in equivalence, and the record. After that
-run the bench, the top's crossing and latch lists and the top's power grid were fixed; the gate-level simulation,
-crossings and structure checks pass with the fixes, while the top rebuilt with the new grid is not signed off. The ECO
-B0 has not started; its precount is taken for both levels. Every open item stands in `signoff/pending` or in the review
-table (`doc/design_review.rst`).
+**Status: the slice is signed off, the top is not.** The slice's SIGNOFF PASS (28 checks) stands from runs/107. The
+top was rebuilt from the scripts of `b950e9e` and got its second full sign-off run (runs/108): SIGNOFF FAIL with 23
+checks passed. DRC, LVS, routing (0 markers), gate-level simulation, equivalence and RTL comparison, IR drop (0.83%
+against the top's 1.5% share) and power pass. Open: setup -48.7 ps at SS on the `place*` inputs, hold -3.1 ps at FF,
+14 slew pins (worst 234.7 ps), the port skew of `place_taken[1]` (64.5 ps against 55.6 ps) and the record. The rows
+under which nothing failed any more (equiv, rtl, IR and clock-pin slew) are removed from `signoff/pending`. The closing
+ECO (`flow/csb_top/eco_closing.tcl`) is not in the stage chain: its trials made setup worse on routed parasitics
+(runs/108). The ECO B0 has not started; its precount is taken for both levels. Every open item stands in
+`signoff/pending` or in the review table (`doc/design_review.rst`).
+
+![routed top](doc/images/csb_top_routed.png)
 
 Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
 the counter addresses of `csb_slice_regs` written as one vector; the slice rebuilt from it gave a final database
@@ -33,19 +34,19 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
-| core clock at SS, top | 1.111 ns | -62.7 ps at sign-off (39 endpoints, `place*` and `ring_in` inputs); global route had +0.1 ps | runs/107, `1bd5110` |
+| core clock at SS, top | 1.111 ns | -48.7 ps at sign-off (42 endpoints, `place*` inputs); global route -52.5 ps | runs/108, `b950e9e` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
-| hold at FF, top | >= 0 with 5 ps uncertainty | -2.5 ps at sign-off, `place1_valid` to `place_taken[1]` | runs/107, `1bd5110` |
-| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass | runs/107 |
+| hold at FF, top | >= 0 with 5 ps uncertainty | -3.1 ps at sign-off, 2 endpoints (a scan path in a skid buffer) | runs/108, `b950e9e` |
+| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/108 |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
-| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements; shift simulation passes at both levels | runs/202 |
+| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/202, runs/108 |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 10.06% at sign-off with the slices' power, rows inside the slice grid's halo; the halo fix took the flow's probe from 11.7% to 0.36% and on the rebuilt top the sign-off's ir check alone reads 2.45% VDD and 3.39% VSS, still over the share | runs/007, runs/107 |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
@@ -79,8 +80,8 @@ project's sign-off.
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
 
-On a clean clone of commit `b8377a6` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 29 min 13 s
-("ci: 4 passed, 0 failed"), over the 20-minute aim, with a top rebuild running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `d0bc562` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 24 min 16 s
+("ci: 4 passed, 0 failed"), over the 20-minute aim, with the top's detailed routing running beside it. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the RTL of both levels at `ed037f7` and on the final netlists of both
