@@ -22,7 +22,7 @@ What changed, and why
        in run 107. Four extra M7 straps of 0.544 um (M7's widest width in its table) now run over each slice
        column's centre, VDD and VSS alternating 0.4 um apart. Each column's straps are placed where the nearest strap
        of either net comes closest to the centre, 0.2 um in three columns and 0.563 um in one. pdngen drops a strap
-       that overlaps another of its net or lies 0.112 um from one, as two trials showed, so none comes within 0.3 um
+       that overlaps another of its net, or that lies 0.112 um from another strap, as two trials showed, so none comes within 0.3 um
        of a regular strap. The slice grid's halo is now 0.2 um. With 0.5 um, the row rail 0.54 um from each north
        slice still got no vias, and it read 23.7 mV on VSS.
    * - ``flow/csb_top/place_scan_stitch.tcl``

@@ -37,7 +37,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | core clock at SS, top | 1.111 ns | -48.7 ps at sign-off (42 endpoints, `place*` inputs); global route -52.5 ps | runs/108, `b950e9e` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
 | hold at FF, top | >= 0 with 5 ps uncertainty | -3.1 ps at sign-off, 2 endpoints (a scan path in a skid buffer) | runs/108, `b950e9e` |
-| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/108 |
+| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/108, `b950e9e` |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
@@ -46,7 +46,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/202, runs/108 |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 (`b950e9e`) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
