@@ -25,8 +25,8 @@ case $stage in
   floorplan) previous=synth ; inputs=(flow/$level/floorplan*.tcl flow/$level/pdn*.tcl flow/$level/io*.tcl flow/scripts/*.tcl) ;;
   gpl) previous=floorplan ; inputs=(flow/$level/pins*.tcl flow/$level/scan*.tcl flow/scripts/*.tcl) ;;
   place) previous=floorplan ; inputs=(flow/$level/pins*.tcl flow/$level/scan*.tcl flow/$level/place*.tcl flow/scripts/*.tcl) ;;
-  cts) previous=place ; inputs=(flow/$level/cts*.tcl) ;;
-  grt) previous=cts ; inputs=(flow/$level/route*.tcl) ;;
+  cts) previous=place ; inputs=(flow/$level/cts*.tcl flow/$level/clock*.tcl) ;;
+  grt) previous=cts ; inputs=(flow/$level/route*.tcl flow/$level/clock*.tcl) ;;
   route) previous=grt ; inputs=(flow/$level/route*.tcl) ;;
   final) previous=route ; inputs=(flow/$level/final*.tcl) ;;
   views) previous=${VIEWS_FROM:-final} ; inputs=(flow/csb_top/slice_views.tcl constraints/$level.sdc) ;;

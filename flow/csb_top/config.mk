@@ -91,6 +91,10 @@ export HOLD_SLACK_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+# The flow's repairs at global routing run in route_repair.tcl, after the
+# north branch is balanced on global-routing parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 # Overflow left after the router's own iterations is reported, not fatal, so
 # that detailed routing can show whether it is real.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion

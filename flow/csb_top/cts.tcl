@@ -3,6 +3,7 @@
 # ORFS sources this file inside a procedure, so the names that the procedures
 # below share are global.
 set ::block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # slice insertion delay
 # The slow view's clock tree paths give each slice's own latency from its clock
@@ -110,58 +111,7 @@ proc register_tree_roots {clock} {
     return [dict keys $roots]
 }
 
-# Buffers into the port fences
-# The legalizer keeps cells that belong to no group out of the port registers'
-# fences, so the tree's leaf buffers and the repair buffers of those registers
-# stood below the north fence and drove up to 30 um of wire into it (a 54 ps
-# leaf at FF, against 23 ps elsewhere). A buffer whose loads all lie in one
-# fence joins it, at the centre of its loads.
-proc join_fences {pattern} {
-    set joined 0
-    foreach inst [$::block getInsts] {
-        if {![string match $pattern [$inst getName]] || [$inst getGroup] ne "NULL"} {
-            continue
-        }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [$inst getFirstOutput]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set net [$output getNet]
-        if {[llength [$net getBTerms]]} {
-            continue
-        }
-        set group ""
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set load_group [[$iterm getInst] getGroup]
-            if {$load_group eq "NULL" || ($group ne "" && [$load_group getName] ne [$group getName])} {
-                set group ""
-                break
-            }
-            set group $load_group
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {$group eq ""} {
-            continue
-        }
-        $group addInst $inst
-        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-        $inst setLocation $x $y
-        incr joined
-    }
-    return $joined
-}
-
+# The tree's leaf buffers of the port registers join the fences (clock_procs.tcl).
 set joined [join_fences clkbuf_leaf_*]
 
 # North port registers on a branch of their own
@@ -171,15 +121,6 @@ set joined [join_fences clkbuf_leaf_*]
 # up the tree only spread them further (-26 to +33 ps). They get their own
 # branch instead, at the depth of their old leaves: a BUFx12 in the fence fed
 # from the net three buffers above them, and a BUFx12 for each group of at most 16 within 20 um.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 proc cts_groups {loads span} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
@@ -417,24 +358,6 @@ utl::info FLW 965 "cts: $inserted delay buffers at the slices' clock pins"
 # north port registers 83 ps before the mean arrival at SS in runs/107, which
 # cost the place* inputs as much setup. Delay buffers ahead of its root move
 # the branch to within 10 ps of the mean.
-proc north_offset {} {
-    set top_mean [mean_clock_arrival clk slow]
-    set total 0.0
-    set count 0
-    foreach net [$::block getNets] {
-        if {![regexp {^clknet_north_[0-9]+$} [$net getName]]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-            set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]
-            set total [expr {$total + [sta::time_sta_ui $arrival]}]
-            incr count
-        }
-    }
-    set offset [expr {$total / $count - $top_mean}]
-    utl::info FLW 973 [format "cts: north port registers %+.1f ps against the mean at slow (%d registers)" $offset $count]
-    return $offset
-}
 set north_root [$::block findInst clkbuf_north_root]
 set inserted 0
 while {[north_offset] < -10.0 && $inserted < 8} {

@@ -92,12 +92,16 @@ set spine_top [$north_row yMin]
 set depth [expr {15 * $dbu}]
 
 # The acks' registers fill the north margin above slices 1 and 2, and the top
-# of the channel between them, down which the acks then run.
+# of the channel between them, down which the acks then run. The place_taken
+# registers, which the place*_valid inputs reach beside the north skids, join
+# them: on the main tree they were clocked 104 ps after the mean at FF in run
+# 108, and the hold buffers that this put on the shared place*_valid nets cost
+# the skid paths their setup.
 set centre [expr {([[[lindex $slices 1 1] getBBox] xMax] + [[[lindex $slices 2 1] getBBox] xMin]) / 2}]
 set north_reach [expr {30 * $dbu}]
 hold_near north_ports [list [expr {$centre - $north_reach}] [expr {[$north_row yMax] - $depth}] \
     [expr {$centre + $north_reach}] [$die yMax]] \
-    {u_place_steer?g_stream*?u_north_skid?* u_north_reset_sync?*}
+    {u_place_steer?g_stream*?u_north_skid?* u_place_steer?place_taken* u_north_reset_sync?*}
 hold_near west_ports [list [$die xMin] $spine_bottom [expr {[$die xMin] + $depth}] $spine_top] \
     {u_ingress?g_verify*?u_skid?* u_ingress?u_open_skid?* u_west_reset_sync?*}
 hold_near east_ports [list [expr {[$die xMax] - $depth}] $spine_bottom [$die xMax] $spine_top] \
