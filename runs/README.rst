@@ -152,6 +152,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 (266 windows)
      - 3,567 um2, IR 0.83%
+   * - 109
+     - top
+     - rebuilt on a new machine: place_taken on the north branch, repairs at global routing, clock inner nets on M4 to M7; sign-off 109a; three ECO trials that did not route clean
+     - +12.8 ps
+     - 0
+     - -0.23 ps
+     - 0
+     - 0 (266 windows)
+     - 3,517 um2, IR 0.83%; 3 slew pins on one net
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)
