@@ -138,6 +138,11 @@ Own checks on 109a
   register (``place3_valid`` to ``out_valid``, ``place2_data[10]`` to ``spare_data[10]``, and so on); no
   slice-internal path fails.
 
+- Scan shift (``make check-scan``) on the final databases: PASS at both levels, 4 slice chains of 1,329 and 8 top
+  chains of 5,815 to 5,817 elements.
+- Targets (``make check-targets``): PASS at both levels; SLVT 0 of 26,407 slice cells and 0 of 25,256 top cells; hold
+  buffers 1.91% of the slice's cell area and 0.95% of the top's.
+
 The routed picture ``doc/images/csb_top_routed.png`` is made again by ``scripts/layout_image.py`` from this run's GDS.
 
 CI: ``.ci/run`` on a clean clone of ``847121f`` with ``HOME`` unset passed in 647 s ("ci: 4 passed, 0 failed"), beside
