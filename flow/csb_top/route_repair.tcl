@@ -30,7 +30,8 @@ while {$offset < -8.0 && $inserted < 8} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_north_root/A] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name $name -net_name clknet_delay_north_route_$inserted
-    $north addInst [$::block findInst $name]
+    # insert_buffer appends a number to the name; the root's new driver is the buffer.
+    $north addInst [driver_of [[$north_root findITerm A] getNet]]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_north_delay.rpt
     estimate_parasitics -global_routing
@@ -76,6 +77,83 @@ repair_timing_helper -setup -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup.rpt
+estimate_parasitics -global_routing
+
+# Last misses, each mended on its own pins, as the trials of a closing ECO on
+# the routed top would have done (runs/109, where detailed routing of the ECO
+# stopped at a pin without an access point).
+# Slew: the sign-off of runs/109 found one net at 176 ps that this stage read
+# at 160 ps, an SDFHx1 in the north fence driving two buffers outside it. Each
+# net with a pin over 120 ps gets a BUFx6f beside its driver, in the driver's
+# fence if it has one, which then drives all its loads.
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 120.0} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+            dict set slow_nets [get_full_name $net] 1
+        }
+    }
+}
+global_route -start_incremental
+set count 0
+foreach name [dict keys $slow_nets] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set buffer_name route_slew_$count
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer_name -net_name route_slew_net_$count
+    set group [[$driver getInst] getGroup]
+    if {$group ne "NULL"} {
+        # insert_buffer appends a number to the name; the driver's only load is the buffer.
+        foreach iterm [[$driver getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $group addInst [$iterm getInst]
+            }
+        }
+    }
+    incr count
+}
+utl::info FLW 979 "route: $count nets over 120 ps get a buffer beside their driver"
+
+# Hold from the input ports: the sign-off, one corner a session, read the
+# place3_valid path 5.5 ps worse at FF than a flow session with both corners
+# (runs/109). Endpoints of input paths under 18 ps get a BUFx2 at their pin,
+# in their fence, where setup has 30 ps to spare.
+estimate_parasitics -global_routing
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max 18 -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+}
+set count 0
+foreach endpoint $endpoints {
+    lassign $endpoint pin_name slack
+    set pin [get_pins $pin_name]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    if {$setup < 30.0} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set buffer_name route_hold_$count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer_name -net_name route_hold_net_$count
+    if {[$inst getGroup] ne "NULL"} {
+        # insert_buffer appends a number to the name; the pin's new driver is the buffer.
+        [$inst getGroup] addInst [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    }
+    incr count
+}
+utl::info FLW 980 "route: $count hold buffers at input-path endpoints under 18 ps"
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last.rpt
 estimate_parasitics -global_routing
 
 # what the stage hands to detailed routing
