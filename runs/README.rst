@@ -161,6 +161,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 (266 windows)
      - 3,517 um2, IR 0.83%; 3 slew pins on one net
+   * - 110
+     - top
+     - slew and input-path hold mended at global routing; SIGNOFF PASS, recorded
+     - +9.7 ps
+     - 0
+     - +2.1 ps
+     - 0
+     - 0 (266 windows)
+     - 3,528 um2, IR 0.83%
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)

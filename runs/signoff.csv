@@ -17,3 +17,21 @@ csb_slice,setup_slack_ns,0.019908
 csb_slice,synth_cells,22292
 csb_slice,timed_endpoints,22964
 csb_slice,wire_length_um,225791
+csb_top,bench_completion_latency_cycles,11
+csb_top,bench_cycles,3255
+csb_top,bench_mixed_end_ns,2925
+csb_top,bench_mixed_start_ns,1249
+csb_top,bench_slice_gbps,604.9
+csb_top,cell_area_um2,3527.86
+csb_top,core_area_um2,129250
+csb_top,die_area_um2,130906
+csb_top,excepted_endpoints,284
+csb_top,exceptions,8
+csb_top,hold_slack_ns,0.002072
+csb_top,max_delays_ns,1.111
+csb_top,period_ns,1.111
+csb_top,power_mw,336.641
+csb_top,setup_slack_ns,0.009668
+csb_top,synth_cells,15646
+csb_top,timed_endpoints,18220
+csb_top,wire_length_um,371054

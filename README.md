@@ -8,16 +8,16 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: the slice is signed off, the top is not.** The slice's SIGNOFF PASS (28 checks) stands from runs/107 and
-passed again on this machine's rebuild (runs/109). The top was rebuilt from the scripts of `847121f` and got its third
-full sign-off run (runs/109, 109a): SIGNOFF FAIL with 26 checks passed. Setup now passes at every corner (+12.8 ps at
-SS), and so do port skew (44.0 ps against 55.6 ps), clock slew, DRC, LVS, routing (0 markers), gate-level simulation,
-equivalence and RTL comparison, IR drop (0.83% against the top's 1.5% share) and power. Open: hold -0.23 ps at FF on
-one `place3_valid` path, one net over the slew limit at SS (176.1 ps), flat timing (hold -7.1 ps func and -14.0 ps
-shift at FF, all on `place*` input paths) and the record. Three trials of a closing endpoint ECO
-(`flow/csb_top/eco_endpoints.tcl`, outside the stage chain) stopped in detailed routing (DRT-1231 at a pin beside the
-new cells), so the routed top as signed off in 109a stands. The ECO B0 has not started; its precount is taken for both
-levels. Every open item stands in `signoff/pending` or in the review table (`doc/design_review.rst`).
+**Status: both levels are signed off.** The slice's SIGNOFF PASS (28 checks) stands from runs/107 and passed again on
+this machine's rebuild (runs/109). The top got SIGNOFF PASS with 29 checks passed and its figures recorded in
+`runs/signoff.csv` (runs/110, scripts of `48c0ca8`): setup +9.7 ps at SS, hold +2.1 ps at FF, no slew or capacitance
+violator, port skew 42.6 ps against 55.6 ps, IR drop 0.83% against the top's 1.5% share, DRC, LVS, routing, gate-level
+simulation, equivalence, RTL comparison, mutants and power. Open: the project's own flat timing across the hierarchy
+fails (setup -1.4 ps on a `cmpl_ready` path into slice 0, hold -5.2 ps func and -12.3 ps shift at FF on `place*` input
+paths), and stays in `signoff/pending`. The closing endpoint ECO trials of runs/109 (`flow/csb_top/eco_endpoints.tcl`,
+outside the stage chain) stopped in detailed routing; the misses they aimed at are mended at global routing instead.
+The ECO B0 has not started; its precount is taken for both levels. Every open item stands in `signoff/pending` or in
+the review table (`doc/design_review.rst`).
 
 ![routed top](doc/images/csb_top_routed.png)
 
@@ -35,12 +35,12 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
-| core clock at SS, top | 1.111 ns | +12.8 ps at sign-off, TNS 0 (`place2_valid` to `place_taken[2]`); global route +0.2 ps; flat timing +1.1 ps | runs/109 (109a), `847121f` |
+| core clock at SS, top | 1.111 ns | +9.7 ps at sign-off, TNS 0 (`place2_valid` to `place_taken[2]`); global route +0.2 ps; flat timing -1.4 ps | runs/110, `48c0ca8` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
-| hold at FF, top | >= 0 with 5 ps uncertainty | -0.23 ps at sign-off, 1 endpoint (`place3_valid` to a north skid); flat timing -7.1 ps func, -14.0 ps shift | runs/109 (109a), `847121f` |
-| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/109 (109a), `847121f` |
-| slew, top | <= 150 ps | 3 pins on one net at SS, worst 176.1 ps; TT and FF pass | runs/109 (109a), `847121f` |
-| port skew, top | 5% of the period (55.6 ps) | 44.0 ps at SS, 0 of 691 port registers over | runs/109 (109a), `847121f` |
+| hold at FF, top | >= 0 with 5 ps uncertainty | +2.1 ps at sign-off (`place1_data[8]` to a north skid); flat timing -5.2 ps func, -12.3 ps shift | runs/110, `48c0ca8` |
+| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/110, `48c0ca8` |
+| slew, top | <= 150 ps | 0 pins over, worst 148.1 ps at SS | runs/110, `48c0ca8` |
+| port skew, top | 5% of the period (55.6 ps) | 42.6 ps at SS, 0 of 691 port registers over | runs/110, `48c0ca8` |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
@@ -49,7 +49,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
 | scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/202, runs/108 |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 (`b950e9e`), again in runs/109 (`847121f`) |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 (`b950e9e`), again in runs/110 (`48c0ca8`) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
@@ -88,4 +88,4 @@ On a clean clone of commit `847121f` with `HOME` unset, `.ci/run` (which calls `
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
-netlist of run 109 (109a) with the slice's.
+netlist of runs/110 with the slice's.
