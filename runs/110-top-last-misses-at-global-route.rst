@@ -90,6 +90,11 @@ Own checks on run 110
   The top's sign-off, which times the slice by its views, passes these paths; flat timing sees each slice
   register's own clock arrival, which moves both the mean that the port budgets count from and the cross-boundary
   paths. No slice-internal path fails. It stays under ``flat_timing`` in ``signoff/pending``.
-- Scan shift and targets were started on this run's final database; their results are not in this record.
+- Scan shift (``make check-scan``) on the final databases: PASS at both levels, 4 slice chains of 1,329 and 8 top
+  chains of 5,815 to 5,817 elements.
+- Targets (``make check-targets``): PASS at both levels; SLVT 0 of 25,409 top cells. It counts 458 hold buffers
+  (0.95% of the top's cell area) by the repair's ``hold*`` names, and so leaves out the 152 ``route_hold*`` buffers
+  that ``route_repair.tcl`` adds; with them, by their BUFx2 area, the share is about 1.3%, still under 8%. The check
+  is not yet changed to count them.
 
 The routed picture ``doc/images/csb_top_routed.png`` is made again from this run's GDS.
