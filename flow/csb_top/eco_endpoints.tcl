@@ -18,9 +18,11 @@ proc summary {label} {
 }
 
 # parasitics of the routed wires, from final_extract.tcl's session, for each
-# corner: read once without -corner, the fast corner's hold read 5.1 ps where
-# the sign-off found -0.2 ps (the first trial of this script, on the top of
-# run 109). ASAP7 has one set of RC rules, so one file serves both corners.
+# corner (ASAP7 has one set of RC rules, so one file serves both). Read once
+# without -corner in the first trial, the worst hold read 5.1 ps; read for each
+# corner in the second, 5.3 ps. The sign-off found -0.2 ps on that path either
+# way, so the per-corner read did not close the gap; the port-path limit below
+# stands in for it.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
 }

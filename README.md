@@ -83,8 +83,8 @@ project's sign-off.
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
 
-On a clean clone of commit `847121f` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 10 min 47 s
-("ci: 4 passed, 0 failed"), with the top's detailed routing running beside it (runs/109). `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `917091e` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 14 min 36 s
+("ci: 4 passed, 0 failed"), with nothing else running beside it; on `847121f` it had passed in 10 min 47 s (runs/109). `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
