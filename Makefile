@@ -116,7 +116,7 @@ check-scan:
 	python3 checks/scan_shift.py --top csb_top --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb --chains $(TOP_RESULTS)/scan_chains.txt --netlist build/checks/scan_shift_slice/csb_slice.v --block csb_slice=$(SLICE_RESULTS)/scan_chains.txt --out build/checks/scan_shift_top
 check-targets:
 	TARGETS_ODB=$(SLICE_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init -threads 3 checks/targets.tcl
-	TARGETS_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init -threads 3 checks/targets.tcl
+	HOLD_PREFIXES=route_hold_ TARGETS_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init -threads 3 checks/targets.tcl
 check-flat-timing:
 	sta -no_splash -exit checks/flat_timing.tcl
 checks: check-four-state check-scan check-targets check-flat-timing

@@ -65,6 +65,22 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
+    # In shift, scan_en holds every clock gate's SE at 1, and OpenSTA passes no
+    # rising edge through an ASAP7 ICG whose SE or ENA is held at 1 ('signoff
+    # help closing', asap7), so the gated registers would go untimed and out of
+    # the mean that the port budgets count from (18,593 of 46,129 registers
+    # counted on the routed top of run 110). SE held at 0 instead leaves each
+    # gate passing the clock as it does in shift; OpenSTA warns (STA 1521) that
+    # the value differs from the propagated one, once a gate.
+    set gates {}
+    if {$mode eq "shift"} {
+        foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+            lappend gates [get_full_name $gate]/SE
+        }
+        suppress_msg 1521
+        set_case_analysis 0 [get_pins $gates]
+    }
+    puts "flat_timing: $mode: [llength $gates] clock gates with SE held at 0"
     source $sdc
     # csb_slice.sdc derates the typical-only register files by 10%; the top's SDC leaves them to it.
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
@@ -74,6 +90,18 @@ if {[info exists ::env(FLAT_SESSION)]} {
         > $out/$mode.$corner.setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
         > $out/$mode.$corner.hold.rpt
+    # the registers that the port budgets count from
+    foreach clock {clk ring_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set top 0
+        dict for {pin corners} $pins {
+            if {![string match u_slice* [get_full_name $pin]]} {
+                incr top
+            }
+        }
+        puts [format "flat_timing: %s: %d registers (%d of the top's own), mean arrival %.1f ps" $clock \
+            [dict size $pins] $top [expr {[lindex [dict values $means] 0] * 1e12}]]
+    }
     set setup_wns [sta::worst_slack_cmd max]
     set hold_wns [sta::worst_slack_cmd min]
     set setup_tns [sta::total_negative_slack_cmd max]

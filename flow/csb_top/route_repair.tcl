@@ -43,6 +43,17 @@ if {$offset > 15.0} {
 }
 utl::info FLW 976 "route: $inserted delay buffers ahead of the north branch"
 read_sdc $::env(TOP_SDC)
+
+# The slices' timing views carry their setup checks without derates, where
+# flat timing derates the slice's own data path late and its clock path early.
+# On the routed top of run 110, flat timing read g_spine[0]'s cmpl_ready path
+# into u_slice0 at -1.4 ps at SS, where the top's sign-off read +41.4 ps
+# against the view (setup check 294.1 ps); a late check derate of 1.15 on the
+# slices brought the view to -2.7 ps (runs/111). Repair here sees 1.20, a
+# margin over that, on every slice setup check. Sign-off reads the committed
+# SDC, and flat timing (checks/flat_timing.tcl) times these paths with the
+# slices' own cells.
+set_timing_derate -late -cell_check 1.20 [get_cells u_slice*]
 estimate_parasitics -global_routing
 
 # the flow's repairs, as ORFS runs them at global routing
@@ -124,34 +135,47 @@ utl::info FLW 979 "route: $count nets over 120 ps get a buffer beside their driv
 
 # Hold from the input ports: the sign-off, one corner a session, read the
 # place3_valid path 5.5 ps worse at FF than a flow session with both corners
-# (runs/109). Endpoints of input paths under 18 ps get a BUFx2 at their pin,
-# in their fence, where setup has 30 ps to spare.
-estimate_parasitics -global_routing
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max 18 -group_path_count 200 -endpoint_path_count 1] {
-    lappend endpoints [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
-}
+# (runs/109), and the input-path endpoints lost about 16 ps from here to the
+# sign-off of run 110. Flat timing counts the port budgets from the mean over
+# every register, slices' included, and at FF the slices' registers are
+# clocked 7.6 ps before the top's (runs/111), which took the place* hold paths
+# from +2.1 ps at sign-off to -5.2 ps flat. Endpoints of input paths under
+# 28 ps get a BUFx2 at their pin, in their fence, where setup has 30 ps to
+# spare; up to three passes, for endpoints that one buffer leaves short.
 set count 0
-foreach endpoint $endpoints {
-    lassign $endpoint pin_name slack
-    set pin [get_pins $pin_name]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-    if {$setup < 30.0} {
-        continue
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -global_routing
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max 28 -group_path_count 400 -endpoint_path_count 1] {
+        lappend endpoints [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    set buffer_name route_hold_$count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name $buffer_name -net_name route_hold_net_$count
-    if {[$inst getGroup] ne "NULL"} {
-        # insert_buffer appends a number to the name; the pin's new driver is the buffer.
-        [$inst getGroup] addInst [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    set added 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin_name slack
+        set pin [get_pins $pin_name]
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+        if {$setup < 30.0} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set buffer_name route_hold_$count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name $buffer_name -net_name route_hold_net_$count
+        if {[$inst getGroup] ne "NULL"} {
+            # insert_buffer appends a number to the name; the pin's new driver is the buffer.
+            [$inst getGroup] addInst [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        }
+        incr count
+        incr added
     }
-    incr count
+    utl::info FLW 981 "route: hold pass $pass, [llength $endpoints] input-path endpoints under 28 ps, $added buffers"
+    if {$added == 0} {
+        break
+    }
 }
-utl::info FLW 980 "route: $count hold buffers at input-path endpoints under 18 ps"
+utl::info FLW 980 "route: $count hold buffers at input-path endpoints under 28 ps"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last.rpt
 estimate_parasitics -global_routing
