@@ -170,6 +170,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 (266 windows)
      - 3,528 um2, IR 0.83%
+   * - 111
+     - top
+     - flat-timing gaps found; slice setup checks derated for the repair, input-path hold margin 28 ps; SIGNOFF PASS
+     - +10.9 ps (flat +7.9 ps)
+     - 0
+     - +4.1 ps (flat -3.0 ps)
+     - 0
+     - 0 (266 windows)
+     - 3,547 um2, IR 0.83%
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)
