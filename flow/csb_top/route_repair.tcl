@@ -140,8 +140,13 @@ utl::info FLW 979 "route: $count nets over 120 ps get a buffer beside their driv
 # every register, slices' included, and at FF the slices' registers are
 # clocked 7.6 ps before the top's (runs/111), which took the place* hold paths
 # from +2.1 ps at sign-off to -5.2 ps flat. Endpoints of input paths under
-# 28 ps get a BUFx2 at their pin, in their fence, where setup has 30 ps to
-# spare; up to three passes, for endpoints that one buffer leaves short.
+# 28 ps get a BUFx2 at their pin, in their fence, where setup has 20 ps to
+# spare; up to three passes, for endpoints that one buffer leaves short. In
+# run 111 a guard of 30 ps left 91 such endpoints unbuffered, among them the
+# four that flat timing read under 0 (-3.0 ps at worst): this stage read their
+# setup at 24.7 to 29.7 ps and the sign-off at 51.5 to 77.5 ps, and over all
+# 91 the sign-off read setup 4.3 ps better at least (22.5 ps median) and hold
+# 16.6 ps worse at most (6.0 ps median).
 set count 0
 for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -global_routing
@@ -154,7 +159,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         lassign $endpoint pin_name slack
         set pin [get_pins $pin_name]
         set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-        if {$setup < 30.0} {
+        if {$setup < 20.0} {
             continue
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
