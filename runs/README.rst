@@ -179,6 +179,15 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - 0
      - 0 (266 windows)
      - 3,547 um2, IR 0.83%
+   * - 112
+     - top
+     - input-path hold buffers with a 20 ps setup guard; SIGNOFF PASS, recorded; flat timing passes
+     - +9.1 ps (flat +5.0 ps)
+     - 0
+     - +9.3 ps (flat +3.9 ps)
+     - 0
+     - 0 (266 windows)
+     - 3,550 um2, IR 0.83%
    * - 201 to 204
      - both
      - the project's own checks (four-state simulation, scan shift, targets, flat timing)

@@ -22,16 +22,16 @@ csb_top,bench_cycles,3255
 csb_top,bench_mixed_end_ns,2925
 csb_top,bench_mixed_start_ns,1249
 csb_top,bench_slice_gbps,604.9
-csb_top,cell_area_um2,3527.86
+csb_top,cell_area_um2,3549.84
 csb_top,core_area_um2,129250
 csb_top,die_area_um2,130906
 csb_top,excepted_endpoints,284
 csb_top,exceptions,8
-csb_top,hold_slack_ns,0.002072
+csb_top,hold_slack_ns,0.009328
 csb_top,max_delays_ns,1.111
 csb_top,period_ns,1.111
-csb_top,power_mw,336.641
-csb_top,setup_slack_ns,0.009668
+csb_top,power_mw,336.661
+csb_top,setup_slack_ns,0.009089
 csb_top,synth_cells,15646
 csb_top,timed_endpoints,18220
-csb_top,wire_length_um,371054
+csb_top,wire_length_um,371287

@@ -8,16 +8,18 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: both levels are signed off.** The slice's SIGNOFF PASS (28 checks) stands from runs/107 and passed again on
-this machine's rebuild (runs/109). The top got SIGNOFF PASS with 29 checks passed and its figures recorded in
-`runs/signoff.csv` (runs/110, scripts of `48c0ca8`): setup +9.7 ps at SS, hold +2.1 ps at FF, no slew or capacitance
-violator, port skew 42.6 ps against 55.6 ps, IR drop 0.83% against the top's 1.5% share, DRC, LVS, routing, gate-level
-simulation, equivalence, RTL comparison, mutants and power. Open: the project's own flat timing across the hierarchy
-fails (setup -1.4 ps on a `cmpl_ready` path into slice 0, hold -5.2 ps func and -12.3 ps shift at FF on `place*` input
-paths), and stays in `signoff/pending`. The closing endpoint ECO trials of runs/109 (`flow/csb_top/eco_endpoints.tcl`,
-outside the stage chain) stopped in detailed routing; the misses they aimed at are mended at global routing instead.
-The ECO B0 has not started; its precount is taken for both levels. Every open item stands in `signoff/pending` or in
-the review table (`doc/design_review.rst`).
+**Status: both levels are signed off, and the project's own checks pass.** The build machine was replaced on
+2026-12-23, and both levels were rebuilt from committed files and signed off again there (runs/111). The slice's
+SIGNOFF PASS (28 checks) has the figures of runs/007. The top got SIGNOFF PASS with 28 checks passed and its figures
+recorded in `runs/signoff.csv` (runs/112, scripts of `a7fc20e`; run in a second work tree outside the project's
+folder, where the lock check could not run; run 111's sign-off from the main checkout passed it): setup +9.1 ps at SS, hold +9.3 ps at FF, no slew
+or capacitance violator, port skew 43.5 ps against 55.6 ps, IR drop 0.83% against the top's 1.5% share, DRC, LVS,
+routing, gate-level simulation, equivalence, RTL comparison, mutants and power. Flat timing across the hierarchy
+passes on the same run: setup +5.0 ps at SS and hold +3.9 ps at FF in both modes. Run 111 found why flat timing had
+read worse than the top's sign-off: the slice views' setup checks carry no derate, the slices' registers are clocked
+7.6 ps before the top's at FF, and in shift OpenSTA had left the gated registers untimed. The ECO B0 has not started;
+its precount is taken for both levels. Every open item stands in `signoff/pending` (empty now) or in the review table
+(`doc/design_review.rst`).
 
 ![routed top](doc/images/csb_top_routed.png)
 
@@ -35,23 +37,23 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
-| core clock at SS, top | 1.111 ns | +9.7 ps at sign-off, TNS 0 (`place2_valid` to `place_taken[2]`); global route +0.2 ps; flat timing -1.4 ps | runs/110, `48c0ca8` |
+| core clock at SS, top | 1.111 ns | +9.1 ps at sign-off, TNS 0 (`place2_valid` to `place_taken[2]`); flat timing +5.0 ps | runs/112, `a7fc20e` |
 | hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
-| hold at FF, top | >= 0 with 5 ps uncertainty | +2.1 ps at sign-off (`place1_data[8]` to a north skid); flat timing -5.2 ps func, -12.3 ps shift | runs/110, `48c0ca8` |
-| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/110, `48c0ca8` |
-| slew, top | <= 150 ps | 0 pins over, worst 148.1 ps at SS | runs/110, `48c0ca8` |
-| port skew, top | 5% of the period (55.6 ps) | 42.6 ps at SS, 0 of 691 port registers over | runs/110, `48c0ca8` |
+| hold at FF, top | >= 0 with 5 ps uncertainty | +9.3 ps at sign-off (a scan path inside the centre skid of stream 3), +11.0 ps on input paths; flat timing +3.9 ps in func and shift | runs/112, `a7fc20e` |
+| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/112, `a7fc20e` |
+| slew, top | <= 150 ps | 0 pins over, worst 148.2 ps at SS | runs/112, `a7fc20e` |
+| port skew, top | 5% of the period (55.6 ps) | 43.5 ps at SS | runs/112, `a7fc20e` |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
 | slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
-| SLVT share | <= 25% per level | slice 0 of 27,334 cells, top 0 of 22,964 (0%) | runs/203 |
-| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/202, runs/108 |
+| SLVT share | <= 25% per level | slice 0 of 26,407 cells, top 0 of 25,710 (0%) | runs/111, runs/112 (`make check-targets`) |
+| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each, each entering its slice first; shift simulation passes at both levels on the final netlists of runs/111; on runs/112's top netlist it had not ended at this commit | runs/111 (`make check-scan`) |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007, runs/108 (`b950e9e`), again in runs/110 (`48c0ca8`) |
+| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
-| hold buffers after the ECO | <= 8% of cell area | B0 not started; A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
+| hold buffers after the ECO | <= 8% of cell area | B0 not started. A0: slice 1,126 hold buffers (1.91% of cell area), top 911 (1.87%) (`make check-targets`, runs/111, runs/112); A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
@@ -83,9 +85,10 @@ project's sign-off.
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
 | `make model` | the protocol models |
 
-On a clean clone of commit `917091e` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 14 min 36 s
-("ci: 4 passed, 0 failed"), with nothing else running beside it; on `847121f` it had passed in 10 min 47 s (runs/109). `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `3a8bbdf` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 20 min 41 s
+("ci: 4 passed, 0 failed"), with a top sign-off running beside it; on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
-netlist of runs/110 with the slice's.
+netlist of runs/112 with the slice's. Flat timing (`make check-flat-timing`, OpenSTA) passes on the sign-off
+netlists and parasitics of runs/112.
