@@ -4,8 +4,8 @@ Lyndon-CSB design review
 The plan (*Lyndon-CSB design specification*) was reviewed twice before design work, each time by reviewers who had no
 part in it and were given only *Lyndon-CSB implementation specification* and the plan. They worked concrete cases
 through it by reading, and no tool was run. Rows R1 to R11 come from the first review and S1 to S5 from the second. The
-plan and *Lyndon-CSB interface* carry every adopted fix, and S3 stays open until the top's clock tree is built. The
-last column says what the named tests and runs showed so far.
+plan and *Lyndon-CSB interface* carry every adopted fix. The last column says what the named tests and runs showed so
+far.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +78,14 @@ last column says what the named tests and runs showed so far.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers, which stay within the sign-off skew window.
      - top sign-off timing in ``func``, port items for ``place*``
-     - open: the north port registers have their own clock branch and sit -4.9 to +30.4 ps from the mean at SS after the tree (runs/106), but the top is not signed off
+     - covered: the top's sign-off of run 112 passes the port items, with port skew 43.5 ps at SS against the 55.6 ps window and the ``place*`` inputs at setup +9.1 ps at worst (``place2_valid``)
    * - R9
      - A0 nets between 100 and 150 ps, one in twenty in a slice, spend B0's 1,300 changes before any hold buffer.
      - high
      - A0's repair aims at 100 ps where that costs little, and its limit stays 150 ps. B0's candidates are counted from
        A0's reports first.
      - run record of A0's transition spread and hold endpoints at 10 ps, per level, before B0
-     - open: the slice is counted (runs/207); the top is not routed and not counted
+     - covered: both levels are counted, the slice on its routed A0 (runs/207) and the top on the routed top of runs/107; the top was not counted again on run 112
    * - R10
      - The commit loop through the 128-way round robin comes to about 1,113 ps at SS in RVT before wires.
      - medium
@@ -98,7 +98,7 @@ last column says what the named tests and runs showed so far.
      - low
      - A lockup latch at every change of clock tree, and the top's ``ring_clk`` flops at the end of their chain.
      - scan shift simulation through every chain, sign-off hold in ``shift`` at the fast corner
-     - partly covered: the chains of both levels shift correctly (runs/202); hold in ``shift`` at the fast corner not yet signed off
+     - covered: the chains of both levels shift correctly on the final netlists (runs/111), and sign-off hold in ``shift`` at FF is +8.5 ps in the slice (runs/111) and +9.3 ps at the top (runs/112)
    * - S1
      - After ``rst_n`` alone, with a one-packet message of connection 3 in context 5, the upstream reopens context 5 and
        the old ack (conn 3, ctx 5, pkt 0) completes the new message before its payload is placed.
@@ -120,7 +120,7 @@ last column says what the named tests and runs showed so far.
      - Budgets count from the mean clock arrival (R8). The north registers must stay in the skew window and meet hold
        at the fast corner, which is open until the top's tree is built.
      - top sign-off timing in ``func``, port items for ``place*``, both corners
-     - open: with the north port registers on their own clock branch the ``place*`` inputs read +20.3 ps at SS and hold +4.4 ps at FF after the tree (runs/106); the top is not routed
+     - covered: the top's sign-off of run 112 reads the ``place*`` inputs at setup +9.1 ps at SS and hold +11.0 ps at FF, and flat timing, whose budgets count from the mean over the slices' registers too, reads their hold at +3.9 ps
    * - S4
      - A0 repaired to 0 to 5 ps of hold slack, with 7,000 scan flops a slice, needs more than the 1,300 changes that B0
        allows.
@@ -137,5 +137,5 @@ last column says what the named tests and runs showed so far.
      - Each slice's total power, SRAMs included, from the sustained workload, applied at its M6 supply pins and recorded
        in the top's power settings.
      - ``ir`` item of the top's sign-off run
-     - open: the top's sign-off analysis now takes each slice's own workload power (326.5 mW of 336.5 mW, runs/107) and
-       reads 10.06%, caused by the slice grid's halo, not by the slices' current. The halo fix is not signed off
+     - covered: the top's sign-off takes each slice's own workload power (326.5 of 336.7 mW) and reads 0.83% (5.82 mV)
+       against the top's 1.5% share (runs/112), after the slice grid's halo was cut (runs/108; 10.06% in runs/107)
