@@ -73,6 +73,7 @@ Own checks on run 112
   (8) and the top's final netlist with the slice's (14).
 - Targets (``make check-targets``): PASS. SLVT 0 of 25,710 top cells; 911 hold buffers in the top, 1.87% of its cell
   area.
-- Scan shift (``make check-scan``): running when this record was written; the README says its result.
+- Scan shift (``make check-scan``): PASS at both levels, 4 slice chains of 1,329 and 8 top chains of 5,815 to 5,817
+  elements, 7 lockup latches in each top chain.
 
 The routed picture ``doc/images/csb_top_routed.png`` is made again from this run's GDS (``scripts/layout_image.py``, width 1200).

@@ -49,7 +49,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
 | SLVT share | <= 25% per level | slice 0 of 26,407 cells, top 0 of 25,710 (0%) | runs/111, runs/112 (`make check-targets`) |
-| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each, each entering its slice first; shift simulation passes at both levels on the final netlists of runs/111; on runs/112's top netlist it had not ended at this commit | runs/111 (`make check-scan`) |
+| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/111, runs/112 (`make check-scan`) |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
