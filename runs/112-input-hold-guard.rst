@@ -32,7 +32,9 @@ passed**; not applicable: lock, frozen, antenna, rebuilt, faults, record. The wo
 folder, where the lock of the limits is not found, so the lock check did not run there; ``signoff/*.limits.toml`` are
 unchanged from the main checkout, where lock passed in run 111. Its figures are in ``runs/signoff.csv``. The run took
 50 min (drc ended at 2,985 s, beside the scan and four-state checks and a CI run). A second full run from the main
-checkout, with ``--record``, was started once this run was adopted; the README says whether it ended.
+checkout on the same database, once this run was adopted (``signoff run signoff/csb_top.toml -j 12 --record --out
+build/signoff/csb_top``), gave **SIGNOFF PASS csb_top: 29 passed**, lock included; not applicable: frozen, antenna,
+rebuilt, faults, record. It wrote the same figures to ``runs/signoff.csv``. It took 36 min.
 
 .. list-table::
    :header-rows: 1
