@@ -44,3 +44,8 @@ period_ns = 10.0
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_32x46 = 0.8
+
+# slice outline at 52% starting utilization, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8816

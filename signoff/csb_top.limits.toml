@@ -97,3 +97,8 @@ min = 400
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 14
+
+# top outline: two rows of four slices on the spine, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 130910
