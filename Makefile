@@ -102,7 +102,6 @@ ci-flow:
 
 ci:
 	$(MAKE) --no-print-directory -j4 bench-top bench-slice mutants ci-flow
-	@echo "ci: 4 passed, 0 failed"
 
 # the project's own checks beside the sign-off, on the databases of stage CHECK_STAGE
 CHECK_STAGE ?= 6_final
@@ -121,23 +120,77 @@ check-flat-timing:
 	sta -no_splash -exit checks/flat_timing.tcl
 checks: check-four-state check-scan check-targets check-flat-timing
 
-# every level from the sources to GDS, then the full sign-off of the slice and the top
-signoff:
-	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory VIEWS_FROM=final top-final
-	signoff run signoff/csb_slice.toml --out $(SIGNOFF_OUT)/csb_slice
-	signoff run signoff/csb_top.toml --out $(SIGNOFF_OUT)/csb_top
-	$(MAKE) --no-print-directory checks
+# the same checks on revision B0, against A0 where they compare; the chain files stay A0's
+SLICE_RESULTS_B0 = build/slice/results/asap7/csb_slice/b0
+TOP_RESULTS_B0 = build/top/results/asap7/csb_top/b0
+SLICE_SIGNOFF_B0 = $(SIGNOFF_OUT)/csb_slice_b0
+TOP_SIGNOFF_B0 = $(SIGNOFF_OUT)/csb_top_b0
+OVERLAY_B0 = eco/b0.sdc eco/csb_top_b0.sdc
+CHECKS_OUT_B0 = build/checks
+.PHONY: checks-b0 check-four-state-b0 check-scan-b0 check-targets-b0 check-flat-timing-b0
+check-four-state-b0:
+	checks/four_state.sh --top csb_slice --netlist $(SLICE_SIGNOFF_B0)/layout/final.v --out $(CHECKS_OUT_B0)/four_state_slice_b0
+	checks/four_state.sh --top csb_top --netlist $(TOP_SIGNOFF_B0)/layout/final.v --netlist $(SLICE_SIGNOFF_B0)/layout/final.v --out $(CHECKS_OUT_B0)/four_state_top_b0
+check-scan-b0:
+	python3 checks/scan_shift.py --top csb_slice --odb $(SLICE_RESULTS_B0)/6_final.odb --chains $(SLICE_RESULTS)/scan_chains.txt --out $(CHECKS_OUT_B0)/scan_shift_slice_b0
+	python3 checks/scan_shift.py --top csb_top --odb $(TOP_RESULTS_B0)/6_final.odb --chains $(TOP_RESULTS)/scan_chains.txt --netlist $(CHECKS_OUT_B0)/scan_shift_slice_b0/csb_slice.v --block csb_slice=$(SLICE_RESULTS)/scan_chains.txt --out $(CHECKS_OUT_B0)/scan_shift_top_b0
+check-targets-b0:
+	HOLD_PREFIXES=b0_hold_ ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_FINAL=$(SLICE_RESULTS_B0)/6_final.odb openroad -exit -no_init -threads 3 checks/eco_targets.tcl
+	HOLD_PREFIXES="route_hold_ b0_hold_" ECO_START=$(TOP_RESULTS)/6_final.odb ECO_FINAL=$(TOP_RESULTS_B0)/6_final.odb openroad -exit -no_init -threads 3 checks/eco_targets.tcl
+# B0's clock trees are frozen, so their pins keep A0's 150 ps.
+check-flat-timing-b0:
+	FLAT_TOP_NETLIST=$(TOP_SIGNOFF_B0)/layout/final.v FLAT_SLICE_NETLIST=$(SLICE_SIGNOFF_B0)/layout/final.v \
+	FLAT_TOP_PARASITICS=$(TOP_SIGNOFF_B0)/parasitics FLAT_SLICE_PARASITICS=$(SLICE_SIGNOFF_B0)/parasitics \
+	FLAT_OVERLAY="$(OVERLAY_B0)" FLAT_CLOCK_SLEW=150 FLAT_OUT=$(CHECKS_OUT_B0)/flat_timing_b0 sta -no_splash -exit checks/flat_timing.tcl
+checks-b0: check-four-state-b0 check-scan-b0 check-targets-b0 check-flat-timing-b0
 
-# hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics, constraints
-HANDOFF = build/handoff/A0
+# Every level of both revisions from the sources to GDS, the four sign-offs and
+# the project's own checks. B0 starts from A0's routed databases and sign-off
+# parasitics; with -j2 the slice's sign-offs run beside the top's builds.
+SIGNOFF_ARGS ?=
+.PHONY: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0
+signoff-csb_slice: slice-final
+	signoff run signoff/csb_slice.toml -j 6 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_slice
+signoff-csb_top: top-final
+	signoff run signoff/csb_top.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_top
+signoff-csb_slice_b0: signoff-csb_slice
+	eco/b0.sh csb_slice eco
+	signoff run signoff/csb_slice_b0.toml -j 6 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_slice_b0
+signoff-csb_top_b0: signoff-csb_top signoff-csb_slice_b0
+	eco/b0.sh csb_slice views
+	eco/b0.sh csb_top eco
+	signoff run signoff/csb_top_b0.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_top_b0
+
+signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-b0
+
+# hand-off folders build/handoff/A0 and B0, with each level's database, GDS,
+# abstract, timing views, netlist, parasitics, constraints and a manifest
+HANDOFF_REVISIONS ?= A0 B0
+.PHONY: handoff-views port-slack
 handoff: signoff
-	mkdir -p $(HANDOFF)/csb_slice $(HANDOFF)/csb_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/csb_slice/
-	cp build/top/slice_views/csb_slice.lef build/top/slice_views/csb_slice_*.lib $(HANDOFF)/csb_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/csb_top/
-	cp $(SIGNOFF_OUT)/csb_slice/parasitics/*.spef $(HANDOFF)/csb_slice/
-	cp $(SIGNOFF_OUT)/csb_top/parasitics/*.spef $(HANDOFF)/csb_top/
+	$(MAKE) --no-print-directory handoff-views
+
+# the same from what is built and signed off, building nothing
+handoff-views:
+	for revision in $(HANDOFF_REVISIONS); do scripts/handoff.sh $$revision || exit 1; done
+
+# worst slack at the top's ports per interface, from the top's sign-off run
+# In openroad the script reads the sign-off's database, and its figures are the sign-off's.
+port-slack:
+	for revision in $(HANDOFF_REVISIONS); do \
+		PORT_SLACK_REVISION=$$revision openroad -no_init -no_splash -threads 3 -exit scripts/port_slack.tcl || exit 1; \
+	done
 
 clean:
 	rm -rf build/slice build/top build/signoff build/handoff
+
+# revision B0: the ECO of each routed A0 level, after A0's sign-off (eco/)
+.PHONY: slice-b0 slice-b0-views top-b0
+slice-b0: slice-final
+	eco/b0.sh csb_slice eco
+slice-b0-views: slice-b0
+	eco/b0.sh csb_slice views
+top-b0: top-final slice-b0-views
+	eco/b0.sh csb_top eco

@@ -2,8 +2,9 @@
 #   sta -no_splash -exit checks/flat_timing.tcl
 # Netlists and parasitics default to the sign-off run folders build/signoff/csb_top and build/signoff/csb_slice
 # (layout/final.v, parasitics/SS.spef and FF.spef). FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_PARASITICS and
-# FLAT_SLICE_PARASITICS (folders holding SS.spef and FF.spef) name others. Each mode and corner is timed in a
-# session of its own, which this script starts on itself.
+# FLAT_SLICE_PARASITICS (folders holding SS.spef and FF.spef) name others. FLAT_OVERLAY lists SDC files that are read
+# after the top's, in order (an ECO's tighter limits). Each mode and corner is timed in a session of its own, which
+# this script starts on itself.
 
 set script [file normalize [info script]]
 set modes {func shift}
@@ -26,6 +27,7 @@ set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/csb_slice/layout/fin
 set top_parasitics [setting FLAT_TOP_PARASITICS build/signoff/csb_top/parasitics]
 set slice_parasitics [setting FLAT_SLICE_PARASITICS build/signoff/csb_slice/parasitics]
 set sdc constraints/csb_top.sdc
+set overlays [setting FLAT_OVERLAY ""]
 
 # one mode and corner
 if {[info exists ::env(FLAT_SESSION)]} {
@@ -82,6 +84,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
     puts "flat_timing: $mode: [llength $gates] clock gates with SE held at 0"
     source $sdc
+    foreach overlay $overlays {
+        source $overlay
+    }
     # csb_slice.sdc derates the typical-only register files by 10%; the top's SDC leaves them to it.
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
@@ -106,24 +111,55 @@ if {[info exists ::env(FLAT_SESSION)]} {
     set hold_wns [sta::worst_slack_cmd min]
     set setup_tns [sta::total_negative_slack_cmd max]
     set hold_tns [sta::total_negative_slack_cmd min]
-    # Times are kept in seconds inside OpenSTA; the SDC's unit is ps.
-    puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f missing %s" \
+
+    # slew against the SDC's and Liberty's limits, the tighter one binding at each pin
+    # An ECO's tighter limit is the specification's for signal nets. Its clock
+    # trees are frozen, so clock pins keep the limit of FLAT_CLOCK_SLEW (ps).
+    report_check_types -max_slew -violators -no_line_splits > $out/$mode.$corner.slew.rpt
+    set slew_limit [sta::max_slew_check_limit]
+    set clock_limit [setting FLAT_CLOCK_SLEW $slew_limit]
+    set slew_pins 0
+    set slew_worst 0.0
+    set clock_pins 0
+    set stream [open $out/$mode.$corner.slew.rpt]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit slew]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            if {$slew > $clock_limit} {
+                incr clock_pins
+            }
+            continue
+        }
+        incr slew_pins
+        set slew_worst [expr {max($slew_worst, $slew)}]
+    }
+    close $stream
+
+    # Slacks are kept in seconds inside OpenSTA, while the slew limit and its slack come back in the SDC's unit (ps).
+    puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f\
+        slew_pins %d slew_worst_ps %.1f slew_limit_ps %.1f clock_slew_pins %d missing %s" \
         $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}] \
-        [expr {$hold_tns * 1e12}] [expr {[llength $missing] ? [join $missing ,] : "none"}]]
+        [expr {$hold_tns * 1e12}] $slew_pins $slew_worst $slew_limit $clock_pins \
+        [expr {[llength $missing] ? [join $missing ,] : "none"}]]
     exit 0
 }
 
 # every mode and corner
 file mkdir $out
 set failures {}
-foreach file [list $top_netlist $slice_netlist $sdc] {
+foreach file [list $top_netlist $slice_netlist $sdc {*}$overlays] {
     if {![file exists $file]} {
         puts "flat_timing: FAIL: missing $file"
         exit 1
     }
 }
 puts "flat_timing: top $top_netlist, slice $slice_netlist"
-puts [format "flat_timing: %-6s %-5s %10s %12s %10s %12s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+puts "flat_timing: constraints $sdc[join [lmap overlay $overlays {format ", then %s" $overlay}] {}]"
+puts [format "flat_timing: %-6s %-5s %10s %12s %10s %12s %9s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" \
+    "hold TNS" "slew over" "worst slew"]
 foreach mode $modes {
     foreach corner $corners {
         set ::env(FLAT_SESSION) $mode/$corner
@@ -137,9 +173,9 @@ foreach mode $modes {
             lappend failures "$mode $corner: no result in $log"
             continue
         }
-        lassign $line - - - - setup_wns - setup_tns - hold_wns - hold_tns - missing
-        puts [format "flat_timing: %-6s %-5s %8.1f ps %10.1f ps %8.1f ps %10.1f ps" $mode $corner \
-            $setup_wns $setup_tns $hold_wns $hold_tns]
+        lassign $line - - - - setup_wns - setup_tns - hold_wns - hold_tns - slew_pins - slew_worst - slew_limit - clock_pins - missing
+        puts [format "flat_timing: %-6s %-5s %8.1f ps %10.1f ps %8.1f ps %10.1f ps %9d %7.1f ps" $mode $corner \
+            $setup_wns $setup_tns $hold_wns $hold_tns $slew_pins $slew_worst]
         if {$missing ne "none"} {
             lappend failures "$mode $corner: parasitics missing ($missing), figures are without wires"
         }
@@ -148,6 +184,15 @@ foreach mode $modes {
         }
         if {$hold_wns < 0} {
             lappend failures "$mode $corner: hold WNS $hold_wns ps"
+        }
+        if {$slew_limit >= 1e30} {
+            lappend failures "$mode $corner: no slew limit was set"
+        } elseif {$slew_pins > 0} {
+            lappend failures "$mode $corner: $slew_pins signal pins over their slew limit, worst $slew_worst ps against\
+                $slew_limit ps (see $out/$mode.$corner.slew.rpt)"
+        }
+        if {$clock_pins > 0} {
+            lappend failures "$mode $corner: $clock_pins clock pins over the clock slew limit"
         }
     }
 }

@@ -1,0 +1,120 @@
+# B0 ECO of the routed A0 top, against the slice's B0 views
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] b0_procs.tcl]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# routed parasitics, one file a corner: A0's sign-off in the first round,
+# the first round's own extraction in the second
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# The flow's mode leaves scan_en free, so one hold repair covers func and shift.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach overlay $::env(ECO_OVERLAY) {
+    read_sdc $overlay
+}
+set_propagated_clock [all_clocks]
+eco_summary "start"
+
+set cells [eco_snapshot $block]
+set connections [eco_connections $block]
+remove_fillers
+global_route -start_incremental
+
+# transition at SS on the long top nets, repeaters along each route
+set slow_nets [eco_slew_nets]
+utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
+eco_hold_other_nets $block $slow_nets 1
+repair_design -slew_margin 20 -cap_margin 10
+eco_hold_other_nets $block $slow_nets 0
+eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
+eco_summary "slew"
+foreach name [eco_slew_nets] {
+    utl::info FLW 995 "b0: still over the slew limit: $name"
+}
+
+# setup at SS, judged before hold
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+eco_summary "setup"
+
+# hold at FF, 10 ps uncertainty
+# Flat timing counts the input budgets from the mean over every register, and
+# at FF the slices' registers are clocked 7.6 ps before the top's (runs/111),
+# so input paths read that much worse flat than here.
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+eco_summary "hold"
+
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+eco_summary "setup again"
+
+# The legalizer keeps cells of no group out of the port fences, so a new
+# buffer whose loads all lie in one fence joins it, at the centre of its loads.
+# A buffer at an input pin joins and stays at the pin.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || [$inst getGroup] ne "NULL"
+            || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getBTerms]]} {
+        continue
+    }
+    set group ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load_group [[$iterm getInst] getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && [$load_group getName] ne [$group getName])} {
+            set group ""
+            break
+        }
+        set group $load_group
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$group eq ""} {
+        continue
+    }
+    $group addInst $inst
+    incr joined
+    if {[string match *port_* [$inst getName]]} {
+        continue
+    }
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+utl::info FLW 996 "b0: $joined new buffers joined the port fences"
+set changes [eco_changes $block $cells]
+utl::info FLW 991 "b0: changes in this round: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
+
+eco_legalize $block $cells
+
+set touched [eco_touched_nets $block $cells $connections]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 992 "b0: [llength $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
+eco_detailed_route $block $::env(REPORTS_DIR)/b0_route_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set changes [eco_changes $block $cells]
+utl::info FLW 993 "b0: changes in this round, routed: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
