@@ -21,9 +21,8 @@ B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 # Two rounds. The first starts from A0's final database and sign-off
 # parasitics. Repair keeps the old parasitics of a net that it splits, so the
 # first round's hold and slew on such nets read better than routed; the second
-# round repairs what the first one's own extraction shows. The flow's run
-# target pipes to tee, which hides the exit status, so each database is
-# removed first and looked for after.
+# round repairs what the first one's own extraction shows. Each database is
+# removed first, so that a stale one is never taken for a new one.
 A0_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)/parasitics
 ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)"
 do-b0:

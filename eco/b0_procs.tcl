@@ -53,10 +53,11 @@ proc eco_summary {label} {
 }
 
 # Every other signal net is held, so the repair works on these nets and their drivers only.
+# The database escapes the brackets of hierarchical names, which the timer's names do not.
 proc eco_hold_other_nets {block names hold} {
     set wanted [dict create]
     foreach name $names {
-        dict set wanted $name 1
+        dict set wanted [[sta::sta_to_db_net [get_nets $name]] getName] 1
     }
     foreach net [$block getNets] {
         if {[$net getSigType] eq "SIGNAL" && ![dict exists $wanted [$net getName]]} {

@@ -34,6 +34,29 @@ eco_hold_other_nets $block $slow_nets 1
 repair_design -slew_margin 20 -cap_margin 10
 eco_hold_other_nets $block $slow_nets 0
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
+
+# nets driven by a slice
+# The slices' views give their output drivers' slews up to 30% better than
+# flat timing does (A0 at SS: 59 such nets over 100 ps flat, 29 by the views,
+# runs/302), mostly on cmpl_data, so these nets are repaired to 75 ps here.
+set boundary_nets {}
+foreach pin [get_pins u_slice*/*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[get_property $pin direction] ne "output" || $net eq ""
+            || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] && [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]] > 75.0} {
+        lappend boundary_nets [get_full_name $net]
+    }
+}
+utl::info FLW 989 "b0: [llength $boundary_nets] nets driven by a slice over 75 ps at SS"
+eco_hold_other_nets $block $boundary_nets 1
+set_max_transition 75 [current_design]
+repair_design -slew_margin 0 -cap_margin 10
+set_max_transition 100 [current_design]
+eco_hold_other_nets $block $boundary_nets 0
 eco_summary "slew"
 foreach name [eco_slew_nets] {
     utl::info FLW 995 "b0: still over the slew limit: $name"
