@@ -71,9 +71,8 @@ proc eco_hold_other_nets {block names hold} {
 # never buffers a port's own net: each gets a buffer right at its pin. Most
 # others are scan flops' QN nets, which repair never sizes because the flow
 # bars SDF* cells. Each such driver is sized up within its family until every
-# pin of its net is under the limit (sized drivers keep their net's
-# parasitics, so these slews are routed ones), and a net still over gets a
-# buffer at the centre of its loads.
+# pin of its net is under the limit, and a net still over gets a buffer at the
+# centre of its loads.
 proc eco_size_drivers {block names limit prefix} {
     set units [$block getDbUnitsPerMicron]
     set sized 0

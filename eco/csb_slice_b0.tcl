@@ -8,8 +8,19 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# routed parasitics, one file a corner: A0's sign-off in the first round,
-# the first round's own extraction in the second
+# The fill goes, and incremental routing starts, ahead of the estimates: a
+# change to the database after them left the estimator inconsistent for
+# repair (EST-0104).
+remove_fillers
+global_route -start_incremental
+
+# Routed parasitics, one file a corner: A0's sign-off in the first round, the
+# first round's own extraction in the second. They are read over placement
+# estimates, so that repair estimates every net that it changes again. Read
+# alone, a net that repair splits kept its routed parasitics, and the new nets
+# had none: the slice's first round read setup 16.6 ps and hold 8.9 ps better
+# than its extraction (runs/301).
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
@@ -24,8 +35,6 @@ eco_summary "start"
 
 set cells [eco_snapshot $block]
 set connections [eco_connections $block]
-remove_fillers
-global_route -start_incremental
 
 # transition at SS
 # The repair finds its nets by the sign-off parasitics. With a 15% margin it
@@ -59,18 +68,24 @@ eco_summary "setup again"
 set changes [eco_changes $block $cells]
 utl::info FLW 991 "b0: changes in this round: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
 
-eco_legalize $block $cells
+# A round that changes nothing leaves the wires as they are.
+if {[tcl::mathop::+ {*}[dict values $changes]]} {
+    eco_legalize $block $cells
 
-# Only the nets whose pins changed or moved lose their wires.
-set touched [eco_touched_nets $block $cells $connections]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Only the nets whose pins changed or moved lose their wires.
+    set touched [eco_touched_nets $block $cells $connections]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    utl::info FLW 992 "b0: [llength $touched] nets rerouted"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
+    eco_detailed_route $block $::env(REPORTS_DIR)/b0_route_drc.rpt
+} else {
+    global_route -end_incremental
+    utl::info FLW 988 "b0: nothing to change in this round"
 }
-utl::info FLW 992 "b0: [llength $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
-eco_detailed_route $block $::env(REPORTS_DIR)/b0_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
