@@ -206,3 +206,21 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - -
      - 292 nets over 100 ps, 22% of the 5% budget
+   * - 208
+     - both
+     - B0 own checks on A0 and damaged copies (eco targets, flat timing with overlays and slew)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 301
+     - slice
+     - B0 ECO, eight attempts, two rounds; SIGNOFF FAIL on slew only (288 clock pins, 22 signal pins at up to 103 ps)
+     - +5.7 ps
+     - 0
+     - +0.96 ps (10 ps uncertainty)
+     - -
+     - 0 (3 of 3 items)
+     - 4,348 um2, 664 changes (2.51%)
