@@ -16,6 +16,9 @@ B0_SLICE =
 endif
 B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 
+# The slice's second round repairs transition to 95 ps (eco/csb_slice_b0.tcl).
+ROUND2_ARGS = $(if $(filter csb_slice,$(LEVEL)),ECO_SLEW_LIMIT=95)
+
 .PHONY: do-b0 do-b0-views
 
 # Two rounds. The first starts from A0's final database and sign-off
@@ -37,7 +40,7 @@ do-b0:
 	test -f $(B0_RESULTS)/6_b0_round1.spef
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl RUN_LOG_NAME_STEM=6_b0_round2 \
 		ECO_START=$(B0_RESULTS)/6_b0_round1.odb ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round1.spef \
-		ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round1.spef ECO_PREFIX=b0_second_ ECO_OUT=6_1_fill
+		ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round1.spef ECO_PREFIX=b0_second_ ECO_OUT=6_1_fill $(ROUND2_ARGS)
 	test -f $(B0_RESULTS)/6_1_fill.odb
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/5_route.sdc
 	$(B0) do-6_final.sdc do-6_report do-gds

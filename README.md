@@ -81,13 +81,17 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the slice and the top |
+| `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0`; not yet run end to end as one command |
+| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
 | `make model` | the protocol models |
 
-On a clean clone of commit `3a8bbdf` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 20 min 41 s
-("ci: 4 passed, 0 failed"), with a top sign-off running beside it; on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
+On a clean clone of commit `3a8bbdf` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 20 min 41 s,
+with a top sign-off running beside it (`make ci` no longer prints a summary line of its own since then); on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
-netlist of runs/112 with the slice's. Flat timing (`make check-flat-timing`, OpenSTA) passes on the sign-off
-netlists and parasitics of runs/112.
+netlist of runs/112 with the slice's. Flat timing (`make check-flat-timing`, OpenSTA) passes setup and hold on the
+sign-off netlists and parasitics of runs/112. Since it also counts pins over the transition limit (runs/208), it fails
+A0 on one pin: `place16005/A`, the first top repeater on `u_slice0/cmpl_data[4]`, at 159.5 ps against 150 ps at SS,
+which the top's sign-off reads through the slice's view at under 148.2 ps.
