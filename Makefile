@@ -147,23 +147,47 @@ checks-b0: check-four-state-b0 check-scan-b0 check-targets-b0 check-flat-timing-
 # Every level of both revisions from the sources to GDS, the four sign-offs and
 # the project's own checks. B0 starts from A0's routed databases and sign-off
 # parasitics; with -j2 the slice's sign-offs run beside the top's builds.
+# A sign-off's exit status goes to build/signoff/NAME.exit, beside its folder
+# (each run empties that), so that one miss does not stop the other levels,
+# B0 or the checks; `make signoff` then exits 1 if any of them failed.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0
+SIGNOFF_CONFIGS = csb_slice csb_top csb_slice_b0 csb_top_b0
+define signoff_run
+	rm -f $(SIGNOFF_OUT)/$(1).exit
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1); echo $$? > $(SIGNOFF_OUT)/$(1).exit
+endef
+.PHONY: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0 signoff-verdicts
 signoff-csb_slice: slice-final
-	signoff run signoff/csb_slice.toml -j 6 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_slice
+	$(call signoff_run,csb_slice,6)
 signoff-csb_top: top-final
-	signoff run signoff/csb_top.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_top
+	$(call signoff_run,csb_top,8)
 signoff-csb_slice_b0: signoff-csb_slice
 	eco/b0.sh csb_slice eco
-	signoff run signoff/csb_slice_b0.toml -j 6 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_slice_b0
+	$(call signoff_run,csb_slice_b0,6)
 signoff-csb_top_b0: signoff-csb_top signoff-csb_slice_b0
 	eco/b0.sh csb_slice views
 	eco/b0.sh csb_top eco
-	signoff run signoff/csb_top_b0.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/csb_top_b0
+	$(call signoff_run,csb_top_b0,8)
+
+# each sign-off's verdict line and exit status, and the checks' status; exit 1 on any miss
+signoff-verdicts:
+	@fail=0; for name in $(SIGNOFF_CONFIGS); do \
+		status=$$(cat $(SIGNOFF_OUT)/$$name.exit 2>/dev/null || echo "not run"); \
+		verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1])).get("verdict","no verdict"))' $(SIGNOFF_OUT)/$$name/report.json 2>/dev/null || echo "no report"); \
+		echo "signoff $$name: $$verdict (exit $$status)"; \
+		[ "$$status" = 0 ] || fail=1; \
+	done; \
+	for name in checks checks-b0; do \
+		status=$$(cat $(SIGNOFF_OUT)/$$name.exit 2>/dev/null || echo "not run"); \
+		echo "make $$name: exit $$status"; \
+		[ "$$status" = 0 ] || fail=1; \
+	done; exit $$fail
 
 signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-b0
+	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_OUT)/checks.exit
+	$(MAKE) --no-print-directory -k checks-b0; echo $$? > $(SIGNOFF_OUT)/checks-b0.exit
+	$(MAKE) --no-print-directory signoff-verdicts
 
 # hand-off folders build/handoff/A0 and B0, with each level's database, GDS,
 # abstract, timing views, netlist, parasitics, constraints and a manifest
