@@ -85,9 +85,44 @@ eco_summary "hold"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "setup again"
 
-# The legalizer keeps cells of no group out of the port fences, so a new
-# buffer whose loads all lie in one fence joins it, at the centre of its loads.
-# A buffer at an input pin joins and stays at the pin.
+# The legalizer keeps cells of no group out of the port fences. A new cell
+# that repair put inside a fence, such as a buffer at an input pin or a
+# repeater near one, joins that fence and stays where repair timed it.
+# Without this, the legalizer moved the port buffers 17 to 32 um from their
+# pins, out of the fences, and the top's sign-off read setup -57.2 ps on
+# place1_data[19] and 149 ps of transition at the place1_data ports (runs/302).
+set units [$block getDbUnitsPerMicron]
+set fences {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    foreach box [$region getBoundaries] {
+        lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+        lassign $fence group x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            $group addInst $inst
+            incr fenced
+            break
+        }
+    }
+}
+utl::info FLW 987 "b0: $fenced new cells inside a port fence joined it"
+
+# A new buffer outside the fences whose loads all lie in one fence joins it,
+# at the centre of its loads.
 set joined 0
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] || [$inst getGroup] ne "NULL"

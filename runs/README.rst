@@ -224,3 +224,14 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - 0 (3 of 3 items)
      - 4,348 um2, 664 changes (2.51%)
+   * - 302
+     - both
+     - Both revisions from a clean clone of ``6a6ed85`` (``make -k -j2 signoff``): A0 SIGNOFF PASS at both levels as
+       before; slice B0 second attempt (second round to 95 ps) SIGNOFF FAIL on slack (slew open); top B0 first
+       attempt SIGNOFF FAIL on slack, slew and levels (port buffers pushed out of the port fences)
+     - slice -9.7 ps, top -57.2 ps
+     - slice -77.5 ps (13 endpoints), top -477.5 ps (56)
+     - slice -3.2 ps, top +6.8 ps (10 ps uncertainty)
+     - -
+     - 0 (3 of 3 items), both
+     - slice 1,268 changes (4.80%), top 1,186 (4.61%)
