@@ -8,17 +8,25 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status: both levels are signed off, and the project's own checks pass.** The build machine was replaced on
-2026-12-23, and both levels were rebuilt from committed files and signed off again there (runs/111). The slice's
-SIGNOFF PASS (28 checks) has the figures of runs/007. The top got SIGNOFF PASS with 29 checks passed, the lock
-included, and its figures recorded in `runs/signoff.csv` (runs/112, scripts of `a7fc20e`): setup +9.1 ps at SS, hold +9.3 ps at FF, no slew
-or capacitance violator, port skew 43.5 ps against 55.6 ps, IR drop 0.83% against the top's 1.5% share, DRC, LVS,
-routing, gate-level simulation, equivalence, RTL comparison, mutants and power. Flat timing across the hierarchy
-passes on the same run: setup +5.0 ps at SS and hold +3.9 ps at FF in both modes. Run 111 found why flat timing had
-read worse than the top's sign-off: the slice views' setup checks carry no derate, the slices' registers are clocked
-7.6 ps before the top's at FF, and in shift OpenSTA had left the gated registers untimed. The ECO B0 has not started;
-its precount is taken for both levels. Every open item stands in `signoff/pending` (empty now) or in the review table
-(`doc/design_review.rst`).
+**Status (commit `9874549`, figures of runs/302 unless named): A0 is signed off at both levels; B0 is not.**
+On a clean clone of commit `6a6ed85` with `build/` empty, `make -k -j2 signoff SIGNOFF_ARGS=--record` rebuilt both
+levels of A0 from the sources and both of B0 from them (runs/302, started 09:37 UTC, four sign-offs done at 13:42).
+A0 got SIGNOFF PASS at both levels with the same recorded figures as runs/111 and runs/112 (slice: setup +19.9 ps,
+hold +8.5 ps; top: setup +9.1 ps, hold +9.3 ps, port skew 43.5 ps, IR 0.83%). B0 fits its change budget at both
+levels but fails sign-off:
+
+- Slice B0: the best attempt is runs/301 (setup +5.7 ps, hold +0.96 ps at 10 ps, 664 changes, 22 signal pins at
+  up to 103 ps). Its second attempt, in runs/302, repaired the second round to 95 ps and came out worse: setup
+  -9.7 ps, hold -3.2 ps (5 scan paths), 21 signal pins at up to 108 ps, 1,268 changes (4.80%).
+- Top B0, first attempt (runs/302): setup -57.2 ps at SS on `place1_data[19]`, 313 pins over 100 ps, hold +6.8 ps,
+  1,186 changes (4.61%). The legalizer had moved the new port buffers 17 to 32 um from their pins, out of the
+  exclusive port fences. A second attempt, in which new cells inside a fence join it (`eco/csb_top_b0.tcl` after
+  `6a6ed85`), was started on runs/302's databases and had not finished when this README was written.
+- The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
+  and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`).
+
+Every miss stands in `signoff/pending` with its attempts. `make handoff` and the release (issue "Hand-off views,
+integration notes and release 1.0") wait for B0. The review table is `doc/design_review.rst`.
 
 ![routed top](doc/images/csb_top_routed.png)
 
@@ -52,9 +60,30 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
-| hold buffers after the ECO | <= 8% of cell area | B0 not started. A0: slice 1,126 hold buffers (1.91% of cell area), top 911 (1.87%) (`make check-targets`, runs/111, runs/112); A0 slice: 15 hold endpoints under 10 ps, none failing at 10 ps; top: 5 failing at 10 ps; nets over 100 ps at SS: slice 292 (22% of the 5% budget), top 413 (31%) | runs/207, runs/107 |
+| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 from the frozen check's counts and `make check-targets-b0` in runs/301: slice 1,194 (2.00%); runs/302's figures only where `make checks-b0` printed them | runs/301, runs/302 |
+| B0 hold at FF, slice | >= 0 with 10 ps uncertainty | attempt 1 +0.96 ps; attempt 2 -3.2 ps (5 scan paths) | runs/301 `63d8e7c`; runs/302 `6a6ed85` |
+| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +6.8 ps, no failing endpoint in any class (A0: +4.3 ps) | runs/302, `6a6ed85` |
+| B0 transition, slice | <= 100 ps on signal nets | attempt 1: 22 signal pins at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins | runs/301; runs/302 |
+| B0 transition, top | <= 100 ps on signal nets | 313 pins over, worst 150.5 ps | runs/302, `6a6ed85` |
+| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 1 +5.7 ps, attempt 2 -9.7 ps (TNS -77.5 ps); top -57.2 ps (TNS -477.5 ps) | runs/301; runs/302 |
+| B0 changes | <= 5% of A0's instances | slice 664 (2.51%) in attempt 1, 1,268 (4.80%) in attempt 2, of 1,320; top 1,186 (4.61%) of 1,285 | frozen check, runs/301, runs/302 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
+
+### Port budgets at the top
+
+Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
+`make port-slack` on runs/302's top sign-offs (`6a6ed85`). B0 is its first, failing attempt.
+
+| interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
+|---|---|---|---|---|---|
+| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +166.5 / +29.5 ps | +401.5 / +64.8 ps |
+| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +82.2 / +29.6 ps | +355.3 / +61.5 ps |
+| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | -57.2 / +12.3 ps | +39.3 / +106.0 ps |
+| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +9.7 / +35.0 ps | +250.7 / +60.4 ps |
+| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +65.0 / +26.3 ps | +237.9 / +74.1 ps |
+| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5203.1 / +88.9 ps | +5174.8 / +188.9 ps |
+| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5383.6 / +132.2 ps | +5466.6 / +146.5 ps |
 
 ## Layout of the repository
 
@@ -82,7 +111,7 @@ project's sign-off.
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0`; not yet run end to end as one command |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0` and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`) |
 | `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
 | `make model` | the protocol models |
 
@@ -92,6 +121,6 @@ with a top sign-off running beside it (`make ci` no longer prints a summary line
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
 (`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
 netlist of runs/112 with the slice's. Flat timing (`make check-flat-timing`, OpenSTA) passes setup and hold on the
-sign-off netlists and parasitics of runs/112. Since it also counts pins over the transition limit (runs/208), it fails
+sign-off netlists and parasitics of runs/112 and runs/302. Since it also counts pins over the transition limit (runs/208), it fails
 A0 on one pin: `place16005/A`, the first top repeater on `u_slice0/cmpl_data[4]`, at 159.5 ps against 150 ps at SS,
 which the top's sign-off reads through the slice's view at under 148.2 ps.
