@@ -269,3 +269,17 @@ Own checks on A0
 flat timing FAIL on one pin, as listed in ``signoff/pending`` since run 208: ``place16005/A`` at 159.5 ps against
 150 ps at SS (setup +5.0 ps, hold +3.9 ps at FF in both modes, as in run 112). ``make checks-b0`` was still running when this record was written; its results are in the README only once
 seen.
+
+Own checks on B0
+----------------
+
+``make checks-b0`` on this run (slice attempt 2, top attempt 1):
+
+- four-state PASS on the slice's B0 sign-off netlist.
+- ``checks/eco_targets.tcl`` PASS at both levels. Slice: 1,133 changes (4.29%; added 869, resized 264 of which 19
+  Vt swaps, none moved that kept its master), hold buffers 1,201 (2.00% of cell area), SLVT 0, the power grid's
+  21,993 wires and vias as in A0, no clock net, clock driver or macro changed, 81 clock nets rerouted. Top: 1,075
+  changes (4.18%; added 876, resized 199 of which 39 Vt swaps), hold buffers 962 (1.93%), SLVT 0, grid's 179,282
+  wires and vias as in A0, clock nets unchanged, 49 rerouted. The frozen check counts more (1,268 and 1,186) since
+  it also counts resized cells that the legalizer moved.
+
