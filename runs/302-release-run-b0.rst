@@ -282,4 +282,10 @@ Own checks on B0
   changes (4.18%; added 876, resized 199 of which 39 Vt swaps), hold buffers 962 (1.93%), SLVT 0, grid's 179,282
   wires and vias as in A0, clock nets unchanged, 49 rerouted. The frozen check counts more (1,268 and 1,186) since
   it also counts resized cells that the legalizer moved.
+- flat timing (``make check-flat-timing-b0``: B0 netlists and sign-off parasitics of both levels, the B0 overlays,
+  signal pins judged at 100 ps and clock pins at A0's 150 ps) FAIL: setup -61.8 ps at SS (TNS -987.7 ps), hold
+  -3.2 ps at FF (TNS -57.9 ps, the slice's scan paths), 483 signal pins over 100 ps (worst 150.5 ps) and 32 clock
+  pins over 150 ps, in func and shift alike. A0's clock pins were all under 150 ps in flat timing (run 112 and above);
+  the slice's B0 reroutes 81 clock nets whose pins changed, and its gated clock nets now reach 153.6 ps
+  (``clkbuf_gate_303/A``). That is a B0 regression on the frozen clock nets, not looked into further in this run.
 
