@@ -235,3 +235,12 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - 0 (3 of 3 items), both
      - slice 1,268 changes (4.80%), top 1,186 (4.61%)
+   * - 303
+     - top
+     - B0 second attempt: new cells inside a port fence join it; sign-off's slack passes, 31 pins at up to 107.5 ps
+     - +4.3 ps
+     - 0
+     - +6.8 ps (10 ps uncertainty)
+     - -
+     - -
+     - 684 + 73 added, 142 + 36 resized

@@ -1,0 +1,56 @@
+303 B0 of the top, second attempt: new cells keep to the port fences
+====================================================================
+
+Run 302's top B0 failed setup by 57.2 ps because the legalizer moved the new port buffers out of the exclusive port
+fences, 17 to 32 um from their pins. In this attempt every new cell whose location after repair lies inside a port
+fence joins that fence before legalization (``eco/csb_top_b0.tcl``, message FLW-0987), so the legalizer keeps it
+there. Everything else is as in run 302.
+
+It ran in the main checkout from copies of run 302's A0 top (database and sign-off parasitics) and slice B0 (the
+second slice attempt, whose views the top reads), started at 14:16 UTC: ``eco/b0.sh csb_top eco``, then
+``signoff run signoff/csb_top_b0.toml -j 8 --out build/signoff/csb_top_b0`` (without ``--record``). The script is
+that of commit ``9874549``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at FF, 10 ps
+     - nets over 100 ps at SS
+     - cells added, resized
+   * - A0 (sign-off parasitics)
+     - +8.8 ps
+     - +4.3 ps
+     - 402
+     - -
+   * - round 1, in the session
+     - +10.3 ps
+     - +10.1 ps
+     - 1
+     - 684, 142; 139 new cells joined a fence
+   * - round 1, its extraction
+     - -7.6 ps (TNS -48.2 ps; run 302: -17.9)
+     - +6.7 ps
+     - 58 (run 302: 171)
+     - -
+   * - round 2, in the session
+     - +10.2 ps
+     - +10.0 ps
+     - 6
+     - 73, 36; 39 joined a fence
+   * - B0 sign-off, timing and electrical items
+     - +4.3 ps (``place3_data[4]`` into the north skid of stream 3)
+     - +6.8 ps (``u_ingress.u_switch.slice_data[52]`` to ``[53]``), func and shift
+     - 31 pins, 100.6 to 107.5 ps
+     - -
+
+Round 1 now reads 17.9 ps better than its extraction, where run 302's read 28.2 ps better. The sign-off's slack check
+passes every item at every corner and mode; its only complaint was the stale pending row for slack, which is removed.
+The 31 pins over 100 ps are the input ports ``place0_data[*]`` and ``place3_data[*]`` with the A0 repeaters beside
+them (``wire23532/A`` 107.5 ps, ``place0_data[21]`` 107.4 ps), ``cmpl0_data[0]``, ``output392/Y`` and
+``wire18954/A``. The second round's session ended with 6 nets over, which its setup and hold repair put there after
+the transition step.
+
+The rest of the sign-off (DRC, LVS, power, IR) and its verdict are in the README once seen. The levels check fails
+whatever the top does, since the slice's B0 has not signed off.

@@ -8,7 +8,7 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status (commit `9874549`, figures of runs/302 unless named): A0 is signed off at both levels; B0 is not.**
+**Status (figures of runs/302 and runs/303, as named): A0 is signed off at both levels; B0 is not.**
 On a clean clone of commit `6a6ed85` with `build/` empty, `make -k -j2 signoff SIGNOFF_ARGS=--record` rebuilt both
 levels of A0 from the sources and both of B0 from them (runs/302, started 09:37 UTC, four sign-offs done at 13:42).
 A0 got SIGNOFF PASS at both levels with the same recorded figures as runs/111 and runs/112 (slice: setup +19.9 ps,
@@ -18,10 +18,12 @@ levels but fails sign-off:
 - Slice B0: the best attempt is runs/301 (setup +5.7 ps, hold +0.96 ps at 10 ps, 664 changes, 22 signal pins at
   up to 103 ps). Its second attempt, in runs/302, repaired the second round to 95 ps and came out worse: setup
   -9.7 ps, hold -3.2 ps (5 scan paths), 21 signal pins at up to 108 ps, 1,268 changes (4.80%).
-- Top B0, first attempt (runs/302): setup -57.2 ps at SS on `place1_data[19]`, 313 pins over 100 ps, hold +6.8 ps,
-  1,186 changes (4.61%). The legalizer had moved the new port buffers 17 to 32 um from their pins, out of the
-  exclusive port fences. A second attempt, in which new cells inside a fence join it (`eco/csb_top_b0.tcl` after
-  `6a6ed85`), was started on runs/302's databases and had not finished when this README was written.
+- Top B0: the first attempt (runs/302) missed setup by 57.2 ps on `place1_data[19]`, with 313 pins over 100 ps:
+  the legalizer had moved the new port buffers 17 to 32 um from their pins, out of the exclusive port fences. In the
+  second attempt (runs/303, `eco/csb_top_b0.tcl` of `9874549`, on runs/302's A0 top and slice B0), new cells inside
+  a fence join it: setup +4.3 ps at SS, hold +6.8 ps at FF with 10 ps, both modes; 31 pins still read 100.6 to
+  107.5 ps at SS (the `place0_data` and `place3_data` ports and the A0 repeaters beside them). Its levels check
+  fails while the slice's B0 does.
 - The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
   and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`).
 
@@ -62,10 +64,10 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
 | hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 from the frozen check's counts and `make check-targets-b0` in runs/301: slice 1,194 (2.00%); runs/302's figures only where `make checks-b0` printed them | runs/301, runs/302 |
 | B0 hold at FF, slice | >= 0 with 10 ps uncertainty | attempt 1 +0.96 ps; attempt 2 -3.2 ps (5 scan paths) | runs/301 `63d8e7c`; runs/302 `6a6ed85` |
-| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +6.8 ps, no failing endpoint in any class (A0: +4.3 ps) | runs/302, `6a6ed85` |
+| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +6.8 ps in both attempts; no failing endpoint in any class in attempt 1 (A0: +4.3 ps) | runs/302, runs/303 |
 | B0 transition, slice | <= 100 ps on signal nets | attempt 1: 22 signal pins at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins | runs/301; runs/302 |
-| B0 transition, top | <= 100 ps on signal nets | 313 pins over, worst 150.5 ps | runs/302, `6a6ed85` |
-| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 1 +5.7 ps, attempt 2 -9.7 ps (TNS -77.5 ps); top -57.2 ps (TNS -477.5 ps) | runs/301; runs/302 |
+| B0 transition, top | <= 100 ps on signal nets | attempt 1: 313 pins over, worst 150.5 ps; attempt 2: 31 pins, worst 107.5 ps | runs/302 `6a6ed85`; runs/303 `9874549` |
+| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 1 +5.7 ps, attempt 2 -9.7 ps (TNS -77.5 ps); top attempt 1 -57.2 ps (TNS -477.5 ps), attempt 2 +4.3 ps, TNS 0 | runs/301; runs/302; runs/303 |
 | B0 changes | <= 5% of A0's instances | slice 664 (2.51%) in attempt 1, 1,268 (4.80%) in attempt 2, of 1,320; top 1,186 (4.61%) of 1,285 | frozen check, runs/301, runs/302 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
