@@ -47,7 +47,8 @@ eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
 # nets driven by a slice
 # The slices' views give their output drivers' slews up to 30% better than
 # flat timing does (A0 at SS: 59 such nets over 100 ps flat, 29 by the views,
-# runs/302), mostly on cmpl_data, so these nets are repaired to 75 ps here.
+# measured on run 112 in an OpenSTA session whose script was not committed),
+# mostly on cmpl_data, so these nets are repaired to 75 ps here.
 set boundary_nets {}
 foreach pin [get_pins u_slice*/*] {
     set net [get_nets -quiet -of_objects $pin]
