@@ -275,7 +275,8 @@ Own checks on B0
 
 ``make checks-b0`` on this run (slice attempt 2, top attempt 1):
 
-- four-state PASS on the slice's B0 sign-off netlist.
+- four-state PASS on the slice's B0 sign-off netlist and on the top's with the slice's (14 control outputs known).
+- scan shift PASS on the slice's B0 database (4 chains of 1,329, inverted as in A0).
 - ``checks/eco_targets.tcl`` PASS at both levels. Slice: 1,133 changes (4.29%; added 869, resized 264 of which 19
   Vt swaps, none moved that kept its master), hold buffers 1,201 (2.00% of cell area), SLVT 0, the power grid's
   21,993 wires and vias as in A0, no clock net, clock driver or macro changed, 81 clock nets rerouted. Top: 1,075
