@@ -290,3 +290,15 @@ Own checks on B0
   the slice's B0 reroutes 81 clock nets whose pins changed, and its gated clock nets now reach 153.6 ps
   (``clkbuf_gate_303/A``). That is a B0 regression on the frozen clock nets, not looked into further in this run.
 
+End of the run
+--------------
+
+The top's scan shift simulation passed on the B0 database too (8 chains of 5,815 to 5,817 elements, 7 lockup
+latches each). ``make signoff`` ended at 15:36 UTC after 358 min 44 s, printing each verdict (``make
+signoff-verdicts``): csb_slice PASS, csb_top PASS, csb_slice_b0 FAIL, csb_top_b0 FAIL, ``make checks`` exit 2 (flat
+timing's one A0 pin), ``make checks-b0`` exit 2 (flat timing), and exited 2. Most of the time after 13:42 went to
+the two top-level scan shift simulations, about 40 minutes each on one core. ``make handoff-views`` then built
+``build/handoff/A0`` and ``B0`` in 6 min 19 s (13 files a level, each with its manifest); the B0 folders carry this
+run's failing B0 databases and say so in their manifests. This is not the release run that issue 13 asks for, since
+B0 has not signed off.
+

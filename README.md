@@ -113,7 +113,7 @@ project's sign-off.
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0` and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0` and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`): 358 min 44 s, then `make handoff-views` 6 min 19 s |
 | `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
 | `make model` | the protocol models |
 
