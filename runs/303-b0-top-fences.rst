@@ -52,5 +52,10 @@ them (``wire23532/A`` 107.5 ps, ``place0_data[21]`` 107.4 ps), ``cmpl0_data[0]``
 ``wire18954/A``. The second round's session ended with 6 nets over, which its setup and hold repair put there after
 the transition step.
 
-The rest of the sign-off (DRC, LVS, power, IR) and its verdict are in the README once seen. The levels check fails
-whatever the top does, since the slice's B0 has not signed off.
+Sign-off (ended 16:04 UTC): SIGNOFF FAIL csb_top_b0, 27 passed. DRC 0 (3 of 3 items), LVS, power (337.14 mW),
+IR (0.83%), frozen and goals pass: the frozen check counts 1,000 changes (757 added, 174 resized, 69 moved, 0
+removed; 3.89% of 25,710, against 1,285) and 1,794 nets rerouted; 0 router markers; port skew 43.4 ps. Electrical is
+open on the 31 pins above, levels open on the slice's B0. Slack failed only on its pending row, under which nothing
+failed any more; the row was removed from ``signoff/pending`` after this run. Record failed, since this run's setup
+(+4.3 ps) and change count (1,000) differ from run 302's recorded figures: this run was not made with ``--record``,
+and ``runs/signoff.csv`` still holds run 302's top B0.

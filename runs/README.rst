@@ -237,10 +237,11 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - slice 1,268 changes (4.80%), top 1,186 (4.61%)
    * - 303
      - top
-     - B0 second attempt: new cells inside a port fence join it; sign-off's slack passes, 31 pins at up to 107.5 ps
+     - B0 second attempt: new cells inside a port fence join it; SIGNOFF FAIL on record (not recorded), slew open (31
+       pins at up to 107.5 ps), levels open
      - +4.3 ps
      - 0
      - +6.8 ps (10 ps uncertainty)
      - -
-     - -
-     - 684 + 73 added, 142 + 36 resized
+     - 0 (3 of 3 items)
+     - 3,624 um2, 1,000 changes (3.89%)

@@ -22,8 +22,9 @@ levels but fails sign-off:
   the legalizer had moved the new port buffers 17 to 32 um from their pins, out of the exclusive port fences. In the
   second attempt (runs/303, `eco/csb_top_b0.tcl` of `9874549`, on runs/302's A0 top and slice B0), new cells inside
   a fence join it: setup +4.3 ps at SS, hold +6.8 ps at FF with 10 ps, both modes; 31 pins still read 100.6 to
-  107.5 ps at SS (the `place0_data` and `place3_data` ports and the A0 repeaters beside them). Its levels check
-  fails while the slice's B0 does.
+  107.5 ps at SS (the `place0_data` and `place3_data` ports and the A0 repeaters beside them); 1,000 changes
+  (3.89%), DRC 0, LVS, IR 0.83%. Its sign-off also fails the record check, as `runs/signoff.csv` holds run 302's
+  top B0, and its levels check while the slice's B0 fails.
 - The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
   and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`).
 
@@ -68,7 +69,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | B0 transition, slice | <= 100 ps on signal nets | attempt 1: 22 signal pins at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins | runs/301; runs/302 |
 | B0 transition, top | <= 100 ps on signal nets | attempt 1: 313 pins over, worst 150.5 ps; attempt 2: 31 pins, worst 107.5 ps | runs/302 `6a6ed85`; runs/303 `9874549` |
 | B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 1 +5.7 ps, attempt 2 -9.7 ps (TNS -77.5 ps); top attempt 1 -57.2 ps (TNS -477.5 ps), attempt 2 +4.3 ps, TNS 0 | runs/301; runs/302; runs/303 |
-| B0 changes | <= 5% of A0's instances | slice 664 (2.51%) in attempt 1, 1,268 (4.80%) in attempt 2, of 1,320; top 1,186 (4.61%) of 1,285 | frozen check, runs/301, runs/302 |
+| B0 changes | <= 5% of A0's instances | slice 664 (2.51%) in attempt 1, 1,268 (4.80%) in attempt 2, of 1,320; top 1,186 (4.61%) in attempt 1, 1,000 (3.89%) in attempt 2, of 1,285 | frozen check, runs/301, runs/302, runs/303 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
