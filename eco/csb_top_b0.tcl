@@ -92,7 +92,6 @@ eco_summary "setup again"
 # Without this, the legalizer moved the port buffers 17 to 32 um from their
 # pins, out of the fences, and the top's sign-off read setup -57.2 ps on
 # place1_data[19] and 149 ps of transition at the place1_data ports (runs/302).
-set units [$block getDbUnitsPerMicron]
 set fences {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
