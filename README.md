@@ -63,7 +63,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
-| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 from the frozen check's counts and `make check-targets-b0` in runs/301: slice 1,194 (2.00%); runs/302's figures only where `make checks-b0` printed them | runs/301, runs/302 |
+| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 (`make check-targets-b0`): slice 1,194 (2.00%) in runs/301 and 1,201 (2.00%) in runs/302; top 962 (1.93%) in runs/302 | runs/301, runs/302 |
 | B0 hold at FF, slice | >= 0 with 10 ps uncertainty | attempt 1 +0.96 ps; attempt 2 -3.2 ps (5 scan paths) | runs/301 `63d8e7c`; runs/302 `6a6ed85` |
 | B0 hold at FF, top | >= 0 with 10 ps uncertainty | +6.8 ps in both attempts; no failing endpoint in any class in attempt 1 (A0: +4.3 ps) | runs/302, runs/303 |
 | B0 transition, slice | <= 100 ps on signal nets | attempt 1: 22 signal pins at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins | runs/301; runs/302 |
