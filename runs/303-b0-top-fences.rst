@@ -59,3 +59,43 @@ open on the 31 pins above, levels open on the slice's B0. Slack failed only on i
 failed any more; the row was removed from ``signoff/pending`` after this run. Record failed, since this run's setup
 (+4.3 ps) and change count (1,000) differ from run 302's recorded figures: this run was not made with ``--record``,
 and ``runs/signoff.csv`` still holds run 302's top B0.
+
+The sign-off's summary lines, as printed (cut at 110 characters)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 70 s
+   OPEN  electrical   11 of 13 items passed, 73 s
+   FAIL  slack        36 of 37 items passed, 74 s
+   PASS  crossings    8 of 8 items passed, 81 s
+   PASS  corners      11 of 11 items passed, 85 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  placement    4 of 4 items passed, 95 s
+   PASS  frozen       5 of 5 items passed, 106 s
+   PASS  grid         7 of 7 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  clocks       16 of 16 items passed, 188 s
+   PASS  constrained  19 of 19 items passed, 188 s
+   PASS  exceptions   3 of 3 items passed, 188 s
+   PASS  sdc          23 of 23 items passed, 190 s
+   PASS  lvs          7 of 7 items passed, 500 s
+   PASS  macros       7 of 7 items passed, 537 s
+   PASS  rtl          6 of 6 items passed, 593 s
+   PASS  power        4 of 4 items passed, 1554 s
+   PASS  bench        16 of 16 items passed, 1555 s
+   PASS  coverage     3 of 3 items passed, 1651 s
+   PASS  routing      5 of 5 items passed, 1773 s
+   PASS  gatesim      24 of 24 items passed, 1784 s
+   PASS  ir           2 of 2 items passed, 1963 s
+   PASS  mutants      2 of 2 items passed, 2862 s
+   PASS  drc          3 of 3 items passed, 3303 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       19 of 21 items passed, 0 s
+   SIGNOFF FAIL csb_top_b0 (not signed off): 27 passed; failed: slack, record; open: electrical, levels; not appl
+
+The picture ``doc/images/csb_top_b0.png`` is this run's top B0 GDS (``scripts/layout_image.py``, M2 to M6).

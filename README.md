@@ -33,6 +33,10 @@ integration notes and release 1.0") wait for B0. The review table is `doc/design
 
 ![routed top](doc/images/csb_top_routed.png)
 
+![top B0, runs/303](doc/images/csb_top_b0.png)
+
+The top's B0 second attempt (runs/303), routed, M2 to M6 (`scripts/layout_image.py`).
+
 Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
 the counter addresses of `csb_slice_regs` written as one vector; the slice rebuilt from it gave a final database
 identical byte for byte to the one signed off in run 014. Flow records are in `runs/`.
