@@ -122,7 +122,7 @@ project's sign-off.
 | `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
 | `make model` | the protocol models |
 
-On a clean clone of commit `3a8bbdf` with `HOME` unset, `.ci/run` (which calls `make ci`) passed in 20 min 41 s,
+On a clean clone of commit `ac4cd1a`, started with `env -i` (only `PATH` kept) and an empty `HOME`, `.ci/run` (which calls `make ci`) passed in 15 min 33 s, alone. On `3a8bbdf` with `HOME` unset it had passed in 20 min 41 s,
 with a top sign-off running beside it (`make ci` no longer prints a summary line of its own since then); on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
