@@ -16,31 +16,36 @@ B0_SLICE =
 endif
 B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 
-# The slice's second round repairs transition to 95 ps (eco/csb_slice_b0.tcl).
-ROUND2_ARGS = $(if $(filter csb_slice,$(LEVEL)),ECO_SLEW_LIMIT=95)
-
 .PHONY: do-b0 do-b0-views
 
-# Two rounds. The first starts from A0's final database and sign-off
-# parasitics. Repair keeps the old parasitics of a net that it splits, so the
-# first round's hold and slew on such nets read better than routed; the second
-# round repairs what the first one's own extraction shows. Each database is
-# removed first, so that a stale one is never taken for a new one.
+# Three rounds. The first starts from A0's final database and sign-off
+# parasitics, each later one from the round before and its own extraction.
+# Repair times the nets that it changes on placement estimates, which read
+# setup 17 to 28 ps better and transition up to 8% lower than their
+# extraction (runs/301 to 303), so each round mends what the last one's
+# extraction shows, and the third touches few nets. Each database is removed
+# first, so that a stale one is never taken for a new one.
 A0_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)/parasitics
-ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)"
+ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)" RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl
+ECO_EXTRACT = $(B0) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl
 do-b0:
 	mkdir -p $(B0_RESULTS)
-	rm -f $(B0_RESULTS)/6_b0_round1.* $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	rm -f $(B0_RESULTS)/6_b0_round*.* $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
 	cp $(A0_RESULTS)/scan_chains.txt $(B0_RESULTS)/
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl RUN_LOG_NAME_STEM=6_b0_round1 \
-		ECO_START=$(A0_RESULTS)/6_final.odb ECO_SPEF_SLOW=$(A0_SIGNOFF)/SS.spef ECO_SPEF_FAST=$(A0_SIGNOFF)/FF.spef \
-		ECO_PREFIX=b0_ ECO_OUT=6_b0_round1
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round1 ECO_START=$(A0_RESULTS)/6_final.odb \
+		ECO_SPEF_SLOW=$(A0_SIGNOFF)/SS.spef ECO_SPEF_FAST=$(A0_SIGNOFF)/FF.spef ECO_PREFIX=b0_ ECO_OUT=6_b0_round1
 	test -f $(B0_RESULTS)/6_b0_round1.odb
-	$(B0) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=6_b0_extract EXTRACT_NAME=6_b0_round1
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract1 EXTRACT_NAME=6_b0_round1
 	test -f $(B0_RESULTS)/6_b0_round1.spef
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl RUN_LOG_NAME_STEM=6_b0_round2 \
-		ECO_START=$(B0_RESULTS)/6_b0_round1.odb ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round1.spef \
-		ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round1.spef ECO_PREFIX=b0_second_ ECO_OUT=6_1_fill $(ROUND2_ARGS)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round2 ECO_START=$(B0_RESULTS)/6_b0_round1.odb \
+		ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round1.spef ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round1.spef \
+		ECO_PREFIX=b0_second_ ECO_OUT=6_b0_round2
+	test -f $(B0_RESULTS)/6_b0_round2.odb
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract2 EXTRACT_NAME=6_b0_round2
+	test -f $(B0_RESULTS)/6_b0_round2.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round3 ECO_START=$(B0_RESULTS)/6_b0_round2.odb \
+		ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round2.spef ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round2.spef \
+		ECO_PREFIX=b0_third_ ECO_OUT=6_1_fill
 	test -f $(B0_RESULTS)/6_1_fill.odb
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/5_route.sdc
 	$(B0) do-6_final.sdc do-6_report do-gds

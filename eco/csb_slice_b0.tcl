@@ -37,24 +37,19 @@ set cells [eco_snapshot $block]
 set connections [eco_connections $block]
 
 # transition at SS
-# The repair finds its nets by the sign-off parasitics. With a 15% margin it
+# The repair finds its nets by the routed parasitics. With a 15% margin it
 # took every net over 85 ps, 1,463 of them, and added 2,052 buffers, beyond
 # the 5% budget alone. Only the nets over 100 ps are therefore repaired, with
 # the others held, and the margin applies to the buffer trees that it builds.
-# The second round times the nets that the first one changed on its routed
-# extraction, but what it changes itself on placement estimates, which read
-# up to 3% under the routed extraction: 22 pins came out at 100.0 to 103.0 ps
-# after a second round that repaired to 100 (runs/301). ECO_SLEW_LIMIT (ps)
-# sets the limit that the round repairs to; sign-off keeps the overlay's 100.
-set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 100}]
-set_max_transition $slew_limit [current_design]
+# Repairing to 95 ps in the second round instead touched 305 nets on
+# placement estimates and cost 15 ps of setup and 4 ps of hold at sign-off
+# (runs/302), so the later rounds mend only what extraction shows.
 set slow_nets [eco_slew_nets]
-utl::info FLW 994 "b0: [llength $slow_nets] nets over $slew_limit ps at SS"
+utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
 eco_hold_other_nets $block $slow_nets 1
 repair_design -slew_margin 20 -cap_margin 10
 eco_hold_other_nets $block $slow_nets 0
-eco_size_drivers $block [eco_slew_nets] [expr {$slew_limit - 5}] $::env(ECO_PREFIX)
-set_max_transition 100 [current_design]
+eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
 eco_summary "slew"
 foreach name [eco_slew_nets] {
     utl::info FLW 995 "b0: still over the slew limit: $name"
@@ -73,6 +68,10 @@ eco_summary "hold"
 
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "setup again"
+
+# Setup and hold repair can load a net past the limit again.
+eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
+eco_summary "slew again"
 set changes [eco_changes $block $cells]
 utl::info FLW 991 "b0: changes in this round: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
 

@@ -86,6 +86,10 @@ eco_summary "hold"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "setup again"
 
+# Setup and hold repair left 6 nets over the limit in run 303's second round.
+eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
+eco_summary "slew again"
+
 # The legalizer keeps cells of no group out of the port fences. A new cell
 # that repair put inside a fence, such as a buffer at an input pin or a
 # repeater near one, joins that fence and stays where repair timed it.
