@@ -69,9 +69,12 @@ eco_summary "hold"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "setup again"
 
-# Setup and hold repair can load a net past the limit again.
+# Setup and hold repair can load a net past the limit again, and a buffer
+# put in for that can take setup, which is repaired once more.
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
 eco_summary "slew again"
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+eco_summary "setup last"
 set changes [eco_changes $block $cells]
 utl::info FLW 991 "b0: changes in this round: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
 

@@ -87,8 +87,12 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 eco_summary "setup again"
 
 # Setup and hold repair left 6 nets over the limit in run 303's second round.
+# A buffer put in at the centre of a net's loads here once took 22.7 ps of
+# setup from a path that had 10.3 ps, so setup is repaired once more.
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
 eco_summary "slew again"
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+eco_summary "setup last"
 
 # The legalizer keeps cells of no group out of the port fences. A new cell
 # that repair put inside a fence, such as a buffer at an input pin or a
