@@ -192,7 +192,7 @@ signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_
 # hand-off folders build/handoff/A0 and B0, with each level's database, GDS,
 # abstract, timing views, netlist, parasitics, constraints and a manifest
 HANDOFF_REVISIONS ?= A0 B0
-.PHONY: handoff-views port-slack
+.PHONY: handoff-views port-slack boundary-classes
 handoff: signoff
 	$(MAKE) --no-print-directory handoff-views
 
@@ -205,6 +205,18 @@ handoff-views:
 port-slack:
 	for revision in $(HANDOFF_REVISIONS); do \
 		PORT_SLACK_REVISION=$$revision openroad -no_init -no_splash -threads 3 -exit scripts/port_slack.tcl || exit 1; \
+	done
+
+# slack and slew at the slices' boundary by class, the top's sign-off (slice
+# views) against flat timing (both netlists and parasitics)
+# A negative slack fails port_slack.tcl but still gives its table, which the comparison reads.
+boundary-classes:
+	for revision in $(HANDOFF_REVISIONS); do \
+		PORT_SLACK_REVISION=$$revision openroad -no_init -no_splash -threads 3 -exit scripts/port_slack.tcl; \
+		PORT_SLACK_REVISION=$$revision PORT_SLACK_FLAT=1 sta -no_splash -exit scripts/port_slack.tcl; \
+		python3 scripts/boundary_classes.py build/checks/port_slack/$$revision-openroad/port_slack.txt \
+			build/checks/port_slack/$$revision-flat/port_slack.txt > build/checks/port_slack/$$revision-classes.txt; \
+		status=$$?; cat build/checks/port_slack/$$revision-classes.txt; [ $$status = 0 ] || exit 1; \
 	done
 
 clean:

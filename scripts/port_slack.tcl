@@ -2,6 +2,8 @@
 #   sta -no_splash -exit scripts/port_slack.tcl    (or openroad -no_init -exit scripts/port_slack.tcl)
 # PORT_SLACK_REVISION is A0 (default) or B0. PORT_SLACK_SIGNOFF and PORT_SLACK_VIEWS name another sign-off run folder
 # or slice view folder, and PORT_SLACK_OUT the output folder.
+# With PORT_SLACK_FLAT=1 (sta only) the slices are read flat, from the slice's sign-off run (PORT_SLACK_SLICE_SIGNOFF)
+# with its parasitics under each instance, in place of the views; scripts/boundary_classes.py compares the two tables.
 
 set script [file normalize [info script]]
 
@@ -16,11 +18,13 @@ set revision [setting PORT_SLACK_REVISION A0]
 switch -- $revision {
     A0 {
         set signoff build/signoff/csb_top
+        set slice_signoff build/signoff/csb_slice
         set views build/top/slice_views
         set sdc_files {constraints/csb_top.sdc}
     }
     B0 {
         set signoff build/signoff/csb_top_b0
+        set slice_signoff build/signoff/csb_slice_b0
         set views build/top/slice_views_b0
         set sdc_files {constraints/csb_top.sdc eco/b0.sdc eco/csb_top_b0.sdc}
     }
@@ -31,8 +35,17 @@ switch -- $revision {
 }
 set signoff [setting PORT_SLACK_SIGNOFF $signoff]
 set views [setting PORT_SLACK_VIEWS $views]
+set slice_signoff [setting PORT_SLACK_SLICE_SIGNOFF $slice_signoff]
+set flat [setting PORT_SLACK_FLAT 0]
 set in_openroad [expr {[info commands ::ord::get_db] ne ""}]
 set program [expr {$in_openroad ? "openroad" : "sta"}]
+if {$flat && $in_openroad} {
+    puts "port_slack: FAIL: PORT_SLACK_FLAT runs in sta"
+    exit 1
+}
+if {$flat} {
+    set program flat
+}
 set out [setting PORT_SLACK_OUT build/checks/port_slack/$revision-$program]
 set design $signoff/layout/[expr {$in_openroad ? "final.odb" : "final.v"}]
 
@@ -82,7 +95,13 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
         read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty $views/csb_slice_$corner.lib
+    if {$flat} {
+        read_liberty $libraries/fakeregfile_128x64.lib
+        read_liberty $libraries/fakeregfile_32x46.lib
+        read_verilog $slice_signoff/layout/final.v
+    } else {
+        read_liberty $views/csb_slice_$corner.lib
+    }
 
     # The SDC's mean clock arrival leaves macros out only where it can see
     # OpenROAD's database. In sta the eight slices' clk pins count as registers,
@@ -96,11 +115,21 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
         link_design csb_top
     }
     read_spef $signoff/parasitics/$tag.spef
+    if {$flat} {
+        foreach slice [get_cells -filter "ref_name == csb_slice" u_slice*] {
+            read_spef -path [get_full_name $slice] $slice_signoff/parasitics/$tag.spef
+        }
+    }
 
     # OpenSTA passes no edge through an ASAP7 clock gate whose SE is held at 1,
-    # so in shift its registers would go untimed here while the sign-off times them.
+    # so in shift the gated registers would go untimed. Flat, the slices' gates
+    # get SE held at 0 instead, which passes the clock as shift does (as
+    # checks/flat_timing.tcl); the top has none of its own.
     set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-    if {$mode eq "shift" && [llength $gates]} {
+    if {$mode eq "shift" && $flat} {
+        suppress_msg 1521
+        set_case_analysis 0 [get_pins [lmap gate $gates {string cat [get_full_name $gate] /SE}]]
+    } elseif {$mode eq "shift" && [llength $gates]} {
         error "[llength $gates] clock gates in the top, whose registers this script can't time in shift"
     }
 
@@ -111,6 +140,11 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
     set ::clock_tree_built 1
     foreach file $sdc_files {
         source $file
+    }
+    # The slice's SDC derates the typical-only register files by 10%, and its views carry that.
+    if {$flat} {
+        set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
+        set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
     }
 
     proc worst {label side args} {
@@ -144,7 +178,23 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
     foreach {name direction patterns} $slice_groups {
         if {$name ni [dict get $measured $mode slices]} continue
         set pins [get_pins [lmap pattern $patterns {string cat u_slice*/ $pattern}]]
-        worst "$mode $corner slices $name $direction" $side [dict get {in -to out -through} $direction] $pins
+        set option [expr {$flat ? "-through" : [dict get {in -to out -through} $direction]}]
+        worst "$mode $corner slices $name $direction" $side $option $pins
+        # the slew at the loads of the nets that the slices drive
+        if {$direction eq "out" && $corner eq "slow"} {
+            set worst 0.0
+            set at none
+            foreach pin $pins {
+                foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+                    set slew [get_property $load slew_max]
+                    if {$slew > $worst} {
+                        set worst $slew
+                        set at [get_full_name $load]
+                    }
+                }
+            }
+            puts [format "SLEW %s %s %.1f %s" $mode $name $worst $at]
+        }
     }
     exit 0
 }
@@ -152,8 +202,13 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
 # every mode and corner
 set failures {}
 set missing {}
-foreach file [concat [list $design $signoff/parasitics/SS.spef $signoff/parasitics/FF.spef \
-                          $views/csb_slice_slow.lib $views/csb_slice_fast.lib] $sdc_files] {
+set inputs [list $design $signoff/parasitics/SS.spef $signoff/parasitics/FF.spef]
+if {$flat} {
+    lappend inputs $slice_signoff/layout/final.v $slice_signoff/parasitics/SS.spef $slice_signoff/parasitics/FF.spef
+} else {
+    lappend inputs $views/csb_slice_slow.lib $views/csb_slice_fast.lib
+}
+foreach file [concat $inputs $sdc_files] {
     if {![file exists $file]} {
         lappend missing $file
     }
@@ -168,11 +223,13 @@ if {[llength $missing]} {
     exit 1
 }
 file mkdir $out
+file delete $out/port_slack.txt
 set options {-no_splash -exit}
 if {$in_openroad} {
     set options {-no_init -no_splash -threads 3 -exit}
 }
-puts "port_slack: $revision, $program on $design, views $views, constraints [join $sdc_files {, }]"
+set slices [expr {$flat ? "flat from $slice_signoff" : "views $views"}]
+puts "port_slack: $revision, $program on $design, slices $slices, constraints [join $sdc_files {, }]"
 
 # the rows that each session must give
 set rows {}
@@ -188,13 +245,17 @@ foreach mode {func shift} {
 }
 
 set results {}
+set slews {}
 foreach mode {func shift} {
     foreach corner {slow fast} {
         set ::env(PORT_SLACK_SESSION) $mode/$corner
         set log $out/$mode.$corner.log
-        if {[catch {exec $program {*}$options $script > $log 2>@1} message]} {
+        if {[catch {exec [expr {$in_openroad ? "openroad" : "sta"}] {*}$options $script > $log 2>@1} message]} {
             lappend failures "$mode $corner: $program stopped, see $log"
             continue
+        }
+        foreach line [lsearch -all -inline -regexp [split [exec cat $log] \n] {^SLEW }] {
+            lappend slews [lrange $line 1 end]
         }
         foreach line [lsearch -all -inline -regexp [split [exec cat $log] \n] {^SLACK }] {
             lassign $line - - - at name direction slack from to
@@ -239,8 +300,14 @@ foreach row $rows {
     lappend table "$line  [join $pins {; }]"
 }
 set file [open $out/port_slack.txt w]
-puts $file "# $revision: $program on $design with [join $sdc_files {, }]"
+puts $file "# $revision: $program on $design, slices $slices, with [join $sdc_files {, }]"
 foreach line $table {
+    puts "port_slack: $line"
+    puts $file $line
+}
+foreach slew $slews {
+    lassign $slew mode name worst at
+    set line [format "%-5s %-6s %-7s %-4s %12.1f %12s  %s" $mode slew $name out $worst - $at]
     puts "port_slack: $line"
     puts $file $line
 }
