@@ -18,35 +18,43 @@ B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 
 .PHONY: do-b0 do-b0-views
 
-# Three rounds. The first starts from A0's final database and sign-off
+# Four rounds. The first starts from A0's final database and sign-off
 # parasitics, each later one from the round before and its own extraction.
 # Repair times the nets that it changes on placement estimates, which read
 # setup 17 to 28 ps better and transition up to 8% lower than their
 # extraction (runs/301 to 303), so each round mends what the last one's
-# extraction shows, and the third touches few nets. Each database is removed
-# first, so that a stale one is never taken for a new one.
+# extraction shows. The fourth sizes cells only, apart from hold buffers
+# (ECO_LAST). B0_RESUME=N starts at round N from the databases and
+# extractions of the rounds before it, which must be there; every database
+# from round N on is removed first, so that a stale one is never taken for a
+# new one.
 A0_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)/parasitics
 ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)" RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl
 ECO_EXTRACT = $(B0) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl
+B0_RESUME ?= 1
 do-b0:
 	mkdir -p $(B0_RESULTS)
-	rm -f $(B0_RESULTS)/6_b0_round*.* $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
 	cp $(A0_RESULTS)/scan_chains.txt $(B0_RESULTS)/
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round1 ECO_START=$(A0_RESULTS)/6_final.odb \
-		ECO_SPEF_SLOW=$(A0_SIGNOFF)/SS.spef ECO_SPEF_FAST=$(A0_SIGNOFF)/FF.spef ECO_PREFIX=b0_ ECO_OUT=6_b0_round1
-	test -f $(B0_RESULTS)/6_b0_round1.odb
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract1 EXTRACT_NAME=6_b0_round1
-	test -f $(B0_RESULTS)/6_b0_round1.spef
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round2 ECO_START=$(B0_RESULTS)/6_b0_round1.odb \
-		ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round1.spef ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round1.spef \
-		ECO_PREFIX=b0_second_ ECO_OUT=6_b0_round2
-	test -f $(B0_RESULTS)/6_b0_round2.odb
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract2 EXTRACT_NAME=6_b0_round2
-	test -f $(B0_RESULTS)/6_b0_round2.spef
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_b0_round3 ECO_START=$(B0_RESULTS)/6_b0_round2.odb \
-		ECO_SPEF_SLOW=$(B0_RESULTS)/6_b0_round2.spef ECO_SPEF_FAST=$(B0_RESULTS)/6_b0_round2.spef \
-		ECO_PREFIX=b0_third_ ECO_OUT=6_1_fill
-	test -f $(B0_RESULTS)/6_1_fill.odb
+	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	set -e; \
+	start=$(A0_RESULTS)/6_final.odb; slow=$(A0_SIGNOFF)/SS.spef; fast=$(A0_SIGNOFF)/FF.spef; \
+	for round in 1 2 3 4; do \
+		name=6_b0_round$$round; \
+		out=$$([ $$round = 4 ] && echo 6_1_fill || echo $$name); \
+		prefix=$$(echo b0_ b0_second_ b0_third_ b0_fourth_ | cut -d' ' -f$$round); \
+		if [ $$round -ge $(B0_RESUME) ]; then \
+			rm -f $(B0_RESULTS)/$$name.*; \
+			$(ECO_RUN) RUN_LOG_NAME_STEM=$$name ECO_START=$$start ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast \
+				ECO_PREFIX=$$prefix ECO_OUT=$$out ECO_LAST=$$([ $$round = 4 ] && echo 1 || echo 0); \
+		fi; \
+		test -f $(B0_RESULTS)/$$out.odb; \
+		[ $$round = 4 ] && break; \
+		if [ $$round -ge $(B0_RESUME) ]; then \
+			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract$$round EXTRACT_NAME=$$name; \
+		fi; \
+		test -f $(B0_RESULTS)/$$name.spef; \
+		start=$(B0_RESULTS)/$$name.odb; slow=$(B0_RESULTS)/$$name.spef; fast=$$slow; \
+	done
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/5_route.sdc
 	$(B0) do-6_final.sdc do-6_report do-gds
 	test -f $(B0_RESULTS)/6_final.odb

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs one B0 step of one level when the content of its inputs has changed since its last run.
-# usage: eco/b0.sh LEVEL STEP    (STEP eco, or views for the slice)
+# usage: eco/b0.sh LEVEL STEP    (STEP eco, or views for the slice; B0_RESUME=N in the environment resumes the ECO at round N)
 set -euo pipefail
 
 level=$1
@@ -52,5 +52,5 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$wanted" ]; then
 fi
 
 rm -f "$stamp"
-env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -f eco/b0.mk LEVEL=$level "$target"
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -f eco/b0.mk LEVEL=$level B0_RESUME="${B0_RESUME:-1}" "$target"
 echo "$wanted" > "$stamp"

@@ -44,11 +44,22 @@ set connections [eco_connections $block]
 # Repairing to 95 ps in the second round instead touched 305 nets on
 # placement estimates and cost 15 ps of setup and 4 ps of hold at sign-off
 # (runs/302), so the later rounds mend only what extraction shows.
+# The last round (ECO_LAST=1) sizes cells, and adds buffers only for hold and
+# where sizing leaves a net over the limit. In the third round, 16 changes
+# timed at +11.8 ps of setup came out at -12.6 ps on extraction (runs/304), so
+# it also repairs setup to a 15 ps margin.
+set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
+set setup_options {-setup_margin 10 -skip_buffer_removal}
+if {$last} {
+    set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
+}
 set slow_nets [eco_slew_nets]
 utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
-eco_hold_other_nets $block $slow_nets 1
-repair_design -slew_margin 20 -cap_margin 10
-eco_hold_other_nets $block $slow_nets 0
+if {!$last} {
+    eco_hold_other_nets $block $slow_nets 1
+    repair_design -slew_margin 20 -cap_margin 10
+    eco_hold_other_nets $block $slow_nets 0
+}
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
 eco_summary "slew"
 foreach name [eco_slew_nets] {
@@ -57,7 +68,7 @@ foreach name [eco_slew_nets] {
 
 # setup at SS
 # Buffer removal would merge nets whose routes stay as A0 left them.
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup"
 
 # hold at FF, 10 ps uncertainty
@@ -66,14 +77,14 @@ eco_summary "setup"
 repair_timing -hold -hold_margin 6 -skip_buffer_removal
 eco_summary "hold"
 
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup again"
 
 # Setup and hold repair can load a net past the limit again, and a buffer
 # put in for that can take setup, which is repaired once more.
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
 eco_summary "slew again"
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup last"
 set changes [eco_changes $block $cells]
 utl::info FLW 991 "b0: changes in this round: [join [lmap {kind count} $changes {format "%s %d" $kind $count}] {, }]"
