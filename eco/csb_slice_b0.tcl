@@ -44,10 +44,11 @@ set connections [eco_connections $block]
 # Repairing to 95 ps in the second round instead touched 305 nets on
 # placement estimates and cost 15 ps of setup and 4 ps of hold at sign-off
 # (runs/302), so the later rounds mend only what extraction shows.
-# The last round (ECO_LAST=1) sizes cells, and adds buffers only for hold and
-# where sizing leaves a net over the limit. In the third round, 16 changes
-# timed at +11.8 ps of setup came out at -12.6 ps on extraction (runs/304), so
-# it also repairs setup to a 15 ps margin.
+# The last round (ECO_LAST=1) repairs setup by sizing alone, and to a 15 ps
+# margin: in the third round, 16 changes timed at +11.8 ps of setup came out
+# at -12.6 ps on extraction (runs/304). Sizing a driver by replace_cell ahead
+# of repair_timing stops it with EST-0104, so the transition step stays
+# repair_design's.
 set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
 set setup_options {-setup_margin 10 -skip_buffer_removal}
 if {$last} {
@@ -55,11 +56,9 @@ if {$last} {
 }
 set slow_nets [eco_slew_nets]
 utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
-if {!$last} {
-    eco_hold_other_nets $block $slow_nets 1
-    repair_design -slew_margin 20 -cap_margin 10
-    eco_hold_other_nets $block $slow_nets 0
-}
+eco_hold_other_nets $block $slow_nets 1
+repair_design -slew_margin 20 -cap_margin 10
+eco_hold_other_nets $block $slow_nets 0
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
 eco_summary "slew"
 foreach name [eco_slew_nets] {
