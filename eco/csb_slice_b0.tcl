@@ -54,12 +54,19 @@ set setup_options {-setup_margin 10 -skip_buffer_removal}
 if {$last} {
     set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
 }
+# The sign-off's extraction read 7 pins at 100.2 to 101.0 ps that the third
+# round's own read under 100 (runs/304), so the last round takes the nets
+# over 98 ps.
+if {$last} {
+    set_max_transition 98 [current_design]
+}
 set slow_nets [eco_slew_nets]
 utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
 eco_hold_other_nets $block $slow_nets 1
 repair_design -slew_margin 20 -cap_margin 10
 eco_hold_other_nets $block $slow_nets 0
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
+set_max_transition 100 [current_design]
 eco_summary "slew"
 foreach name [eco_slew_nets] {
     utl::info FLW 995 "b0: still over the slew limit: $name"
