@@ -36,13 +36,28 @@ eco_summary "start"
 set cells [eco_snapshot $block]
 set connections [eco_connections $block]
 
+# The last round (ECO_LAST=1) repairs setup by sizing alone, and to a 15 ps
+# margin, as in the slice.
+set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
+set setup_options {-setup_margin 10 -skip_buffer_removal}
+if {$last} {
+    set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
+}
+
 # transition at SS on the long top nets, repeaters along each route
+# The sign-off's extraction read 7 pins at 100.2 to 101.0 ps that the third
+# round's own read under 100 (runs/304), so the last round takes the nets
+# over 98 ps.
+if {$last} {
+    set_max_transition 98 [current_design]
+}
 set slow_nets [eco_slew_nets]
 utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
 eco_hold_other_nets $block $slow_nets 1
 repair_design -slew_margin 20 -cap_margin 10
 eco_hold_other_nets $block $slow_nets 0
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
+set_max_transition 100 [current_design]
 
 # nets driven by a slice
 # The slices' views give their output drivers' slews up to 30% better than
@@ -73,7 +88,7 @@ foreach name [eco_slew_nets] {
 }
 
 # setup at SS, judged before hold
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup"
 
 # hold at FF, 10 ps uncertainty
@@ -83,7 +98,7 @@ eco_summary "setup"
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 eco_summary "hold"
 
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup again"
 
 # Setup and hold repair left 6 nets over the limit in run 303's second round.
@@ -91,7 +106,7 @@ eco_summary "setup again"
 # setup from a path that had 10.3 ps, so setup is repaired once more.
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)last_
 eco_summary "slew again"
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup {*}$setup_options
 eco_summary "setup last"
 
 # The legalizer keeps cells of no group out of the port fences. A new cell
