@@ -192,7 +192,7 @@ signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_
 # hand-off folders build/handoff/A0 and B0, with each level's database, GDS,
 # abstract, timing views, netlist, parasitics, constraints and a manifest
 HANDOFF_REVISIONS ?= A0 B0
-.PHONY: handoff-views port-slack boundary-classes
+.PHONY: handoff-views port-slack boundary-classes slice-port-slack
 handoff: signoff
 	$(MAKE) --no-print-directory handoff-views
 
@@ -205,6 +205,12 @@ handoff-views:
 port-slack:
 	for revision in $(HANDOFF_REVISIONS); do \
 		PORT_SLACK_REVISION=$$revision openroad -no_init -no_splash -threads 3 -exit scripts/port_slack.tcl || exit 1; \
+	done
+
+# worst slack per port group of the slice, from its sign-off runs
+slice-port-slack:
+	for revision in $(HANDOFF_REVISIONS); do \
+		SLICE_PORT_SLACK_REVISION=$$revision openroad -no_init -no_splash -threads 3 -exit scripts/slice_port_slack.tcl || exit 1; \
 	done
 
 # slack and slew at the slices' boundary by class, the top's sign-off (slice
