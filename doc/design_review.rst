@@ -66,7 +66,7 @@ far.
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - closed for the slice: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on the netlists (runs/201). Open for the top, which has no final netlist
+     - closed: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on both levels' A0 sign-off netlists (runs/201, runs/302) and B0 sign-off netlists (runs/302, runs/304)
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low

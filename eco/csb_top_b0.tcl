@@ -36,28 +36,23 @@ eco_summary "start"
 set cells [eco_snapshot $block]
 set connections [eco_connections $block]
 
-# The last round (ECO_LAST=1) repairs setup by sizing alone, and to a 15 ps
-# margin, as in the slice.
+# The last round (ECO_LAST=1) repairs setup to a 15 ps margin. Unlike the
+# slice's, it keeps every move and the 100 ps selection: taking the nets over
+# 98 ps put buffers on 94 port and spine nets, and sizing alone then left
+# setup at -9.8 ps in the session (runs/304).
 set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
 set setup_options {-setup_margin 10 -skip_buffer_removal}
 if {$last} {
-    set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
+    set setup_options {-setup_margin 15 -skip_buffer_removal}
 }
 
 # transition at SS on the long top nets, repeaters along each route
-# The sign-off's extraction read 7 pins at 100.2 to 101.0 ps that the third
-# round's own read under 100 (runs/304), so the last round takes the nets
-# over 98 ps.
-if {$last} {
-    set_max_transition 98 [current_design]
-}
 set slow_nets [eco_slew_nets]
 utl::info FLW 994 "b0: [llength $slow_nets] nets over the slew limit at SS"
 eco_hold_other_nets $block $slow_nets 1
 repair_design -slew_margin 20 -cap_margin 10
 eco_hold_other_nets $block $slow_nets 0
 eco_size_drivers $block [eco_slew_nets] 95 $::env(ECO_PREFIX)
-set_max_transition 100 [current_design]
 
 # nets driven by a slice
 # The slices' views give their output drivers' slews up to 30% better than
