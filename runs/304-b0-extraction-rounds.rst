@@ -104,7 +104,99 @@ input's hold fell by exactly the 5 ps of extra uncertainty, to +8.6 ps at worst 
 The top
 -------
 
-(TO BE FILLED)
+The top ran four rounds against the views of the B0 slice above (``eco/b0.sh csb_top eco``, commit ``2596532``), on
+eight threads. Its fourth round, run that way (a 98 ps selection and setup by sizing alone), put 94 nets into its
+transition step and ended its session at setup -9.8 ps, so it was stopped in its routing and run again with the
+100 ps selection and every setup move at a 15 ps margin (``fafbf4f``, ``B0_RESUME=4``). That gave the same -9.8 ps
+(``[WARNING RSZ-0062] Unable to repair all setup violations``), and a try with a 10 ps margin, in a copy, gave it
+too: the transition step's 3 buffers on 17 nets took setup to -47.6 ps and repair could not bring back the last
+endpoints. The run with the 15 ps margin went on to GDS and is this attempt's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at FF, 10 ps
+     - nets over 100 ps at SS
+     - cells added, resized
+   * - A0 (sign-off parasitics)
+     - +8.8 ps
+     - +4.3 ps
+     - 402
+     - -
+   * - round 1, in the session
+     - +10.3 ps
+     - +10.1 ps
+     - 0
+     - 698, 141; 139 new cells joined a fence
+   * - round 1, its extraction
+     - -11.8 ps
+     - +6.5 ps
+     - 57
+     - -
+   * - round 2, in the session
+     - +10.1 ps
+     - +10.0 ps
+     - 0
+     - 81, 55; 40 joined a fence
+   * - round 2, its extraction
+     - +1.6 ps
+     - +6.6 ps
+     - 17
+     - -
+   * - round 3, in the session
+     - +10.0 ps
+     - +10.0 ps
+     - 0
+     - 24, 57; 2 joined a fence
+   * - round 3, its extraction
+     - -4.1 ps (one endpoint)
+     - +8.6 ps
+     - 17
+     - -
+   * - round 4, in the session
+     - -9.8 ps (TNS -29.7 ps)
+     - +10.0 ps
+     - 0
+     - 29, 120
+   * - B0 sign-off
+     - -16.5 ps (``place0_data[20]`` into the north skid of stream 0; 5 endpoints, TNS -52.9 ps)
+     - +8.4 ps (func and shift)
+     - 50 pins, worst 109.2 ps (``b0_fourth_last_port_723639/A`` and ``place0_data[12]``)
+     - -
+
+The rounds converge at the slice but not at the top. Every top round read 10 ps of setup in its session and 4 to
+22 ps less on its extraction, and the misses sit on the same paths each time: the ``place0_data`` and ``place3_data``
+input ports of the north edge, whose nets the SDC's ``BUFx2`` drives into port buffers inside the north port fence,
+and whose paths A0 left at +9.1 ps. A buffer put in at such a pin is legalized where the crowded fence has room, and
+the pin itself then reads over 100 ps. ``checks/eco_targets.tcl`` counts 1,093 changes (4.25%; 832 added, 261
+resized of which 36 Vt swaps), hold buffers 1.97% of cell area, no SLVT cell, the grid as in A0, and no clock net or
+clock driver changed (52 clock nets rerouted by the router).
+
+(TOP_SIGNOFF)
+
+Flat timing and the project's checks
+------------------------------------
+
+``make check-flat-timing-b0`` on both B0 sign-off netlists and parasitics (FAIL)::
+
+   flat_timing: mode   corner  setup WNS    setup TNS   hold WNS     hold TNS slew over worst slew
+   flat_timing: func   slow     -21.9 ps      -86.5 ps     29.8 ps        0.0 ps       186   109.2 ps
+   flat_timing: func   fast     158.3 ps        0.0 ps      4.1 ps        0.0 ps         0     0.0 ps
+   flat_timing: shift  slow     485.5 ps        0.0 ps     29.8 ps        0.0 ps       186   109.2 ps
+   flat_timing: shift  fast     783.2 ps        0.0 ps      4.1 ps        0.0 ps         0     0.0 ps
+   flat_timing: FAIL: func slow: 16 clock pins over the clock slew limit
+
+Hold across the hierarchy is met with 10 ps, where runs/302 read -3.2 ps. Setup fails on the top's north port paths
+(-16.5 ps at the top's sign-off, 5.4 ps worse flat by the mean-arrival shift above). Of the 186 signal pins, 50 are the
+top's and 128 the slice's 16 in each of the eight copies, plus 8 more inside the slices that the top's loads push over.
+The 16 clock pins are ``clkbuf_gate_303/A`` and one other gated clock pin in each slice, at 151.8 ps against A0's
+150 ps: the router moved wires of these frozen nets beside the changed ones (``checks/eco_targets.tcl``: 61 clock nets
+rerouted in the slice, none of them changed in its pins or drivers).
+
+The four-state check passes on the B0 top's sign-off netlist with the slice's (``checks/four_state.sh``, 14 control
+outputs known after reset). (TOP_SCAN)
 
 View against flat timing at the slices' boundary
 ------------------------------------------------
@@ -155,3 +247,55 @@ the slices drive, and flat over views)::
    func  slew   ring    out    +105.3    +88.3     -16%
    shift slew   ring    out    +105.3    +88.3     -16%
    shift slew   scan    out     +63.5    +64.7      +2%
+
+B0, on this run's sign-offs, with the top's B0 overlay (its 1.15 late check derate on the slices) in both::
+
+   mode  at     group   dir                 setup SS ps                 hold FF ps
+                               views     flat     diff    views     flat     diff
+   func  top    verify  in     +167.9   +162.6     +5.3    +29.4    +23.2     +6.2
+   func  top    verify  out    +401.2   +406.6     -5.4    +65.1    +71.3     -6.2
+   func  top    open    in     +124.1   +118.7     +5.4    +29.3    +23.1     +6.2
+   func  top    open    out    +357.8   +363.1     -5.3    +60.8    +67.0     -6.2
+   func  top    place   in      -16.5    -21.9     +5.4    +10.3     +4.1     +6.2
+   func  top    place   out     +35.9    +41.2     -5.3   +106.3   +112.5     -6.2
+   func  top    cmpl    in      +26.2    +20.9     +5.3    +35.2    +29.0     +6.2
+   func  top    cmpl    out    +251.4   +256.7     -5.3    +60.2    +66.4     -6.2
+   func  top    poison  in      +64.8    +59.5     +5.3    +25.9    +19.7     +6.2
+   func  top    poison  out    +238.1   +243.5     -5.4    +74.5    +80.7     -6.2
+   func  top    ring    in    +5193.6  +5198.0     -4.4    +88.3    +80.0     +8.3
+   func  top    ring    out   +5179.1  +5198.3    -19.2   +189.0   +197.2     -8.2
+   func  slices verify  in     +310.5   +287.4    +23.1    +48.3    +38.1    +10.2
+   func  slices place   in     +400.8   +366.6    +34.2    +51.7    +44.7     +7.0
+   func  slices open    in     +202.1   +182.3    +19.8    +39.2    +32.4     +6.8
+   func  slices ready   in      +60.5    +67.9     -7.4    +99.2    +90.0     +9.2
+   func  slices ready   out    +240.8   +262.5    -21.7    +85.8    +28.4    +57.4
+   func  slices cmpl    out    +207.2   +206.9     +0.3    +51.6    +35.0    +16.6
+   func  slices poison  out    +335.2   +355.9    -20.7    +29.5    +13.4    +16.1
+   func  slices ring    in    +8440.3  +8473.8    -33.5   +117.1    +92.2    +24.9
+   func  slices ring    out   +5179.1  +5198.3    -19.2   +117.1    +92.2    +24.9
+   shift top    ring    in    +5193.6  +5198.0     -4.4    +88.3    +80.0     +8.3
+   shift top    ring    out   +5179.1  +5198.3    -19.2   +189.0   +197.2     -8.2
+   shift top    scan    in    +5382.5  +5353.3    +29.2   +131.9   +117.3    +14.6
+   shift top    scan    out   +5466.6  +5462.3     +4.3   +146.4   +154.6     -8.2
+   shift slices ring    in    +8440.3  +8473.8    -33.5   +117.1    +92.2    +24.9
+   shift slices ring    out   +5179.1  +5198.3    -19.2   +117.1    +92.2    +24.9
+   shift slices scan    in    +4557.6  +4562.2     -4.6   +131.9   +117.3    +14.6
+   shift slices scan    out   +4557.6  +4562.2     -4.6  +4987.8  +4970.4    +17.4
+   func  slew   ready   out     +72.5    +74.5      +3%
+   func  slew   cmpl    out     +77.8    +99.1     +27%
+   func  slew   poison  out     +73.0    +88.6     +21%
+   func  slew   ring    out     +74.1    +79.9      +8%
+   shift slew   ring    out     +74.1    +79.9      +8%
+   shift slew   scan    out     +61.8    +58.2      -6%
+
+By class, the remaining differences are these. At the top's own ports every figure moves by the same 5.3 ps of setup
+and 6.2 ps of hold (A0: 4.1 and 7.1 ps), because the port budgets count from the mean clock arrival, and flat timing
+takes that mean over the slices' registers too. Setup into the slices' ``cmpl_ready`` and ``poison_ready``, the
+tightest slice input, now reads 7.4 ps worse through the views than flat, where A0's views without the derate read 40.9 ps
+better; the other slice inputs still read 20 to 34 ps better through the views, with over 180 ps of slack. Hold reads
+better through the views on every slice group: 7 to 10 ps on inputs, 16 ps on the completion and poison outputs, 25 ps
+on the ring and 57 ps on the readys out of the slices (``verify_ready``, ``place_ready``, ``open_ready``, +28.4 ps flat).
+The views carry no early derate on their hold checks and clock-to-output arcs beyond the top's 5% on the arc itself,
+and this was not traced further; flat timing, which passes hold at +4.1 ps, is the check for these paths. The slews
+that the views give the slices' output nets read 21% and 27% under flat on the poison and completion nets (A0: 28% on
+``cmpl_data``); the top's transition step repairs those nets to 75 ps for that reason, and none is over 100 ps flat.

@@ -8,28 +8,32 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![routed slice](doc/images/csb_slice.png)
 
-**Status (figures of runs/302 and runs/303, as named): A0 is signed off at both levels; B0 is not.**
+**Status (A0 figures of runs/302; B0 figures of runs/303 and runs/304, as named): A0 is signed off at both levels; B0
+is not signed off at either.**
 On a clean clone of commit `6a6ed85` with `build/` empty, `make -k -j2 signoff SIGNOFF_ARGS=--record` rebuilt both
-levels of A0 from the sources and both of B0 from them (runs/302, started 09:37 UTC, four sign-offs done at 13:42).
-A0 got SIGNOFF PASS at both levels with the same recorded figures as runs/111 and runs/112 (slice: setup +19.9 ps,
-hold +8.5 ps; top: setup +9.1 ps, hold +9.3 ps, port skew 43.5 ps, IR 0.83%). B0 fits its change budget at both
-levels but fails sign-off:
+levels of A0 from the sources (runs/302). A0 got SIGNOFF PASS at both levels with the same recorded figures as runs/111
+and runs/112 (slice: setup +19.9 ps, hold +8.5 ps; top: setup +9.1 ps, hold +9.3 ps, port skew 43.5 ps, IR 0.83%).
+B0 has had three attempts at each level, each within its change budget:
 
-- Slice B0: the best attempt is runs/301 (setup +5.7 ps, hold +0.96 ps at 10 ps, 664 changes, 22 signal pins at
-  up to 103 ps). Its second attempt, in runs/302, repaired the second round to 95 ps and came out worse: setup
-  -9.7 ps, hold -3.2 ps (5 scan paths), 21 signal pins at up to 108 ps, 1,268 changes (4.80%).
-- Top B0: the first attempt (runs/302) missed setup by 57.2 ps on `place1_data[19]`, with 313 pins over 100 ps:
-  the legalizer had moved the new port buffers 17 to 32 um from their pins, out of the exclusive port fences. In the
-  second attempt (runs/303, `eco/csb_top_b0.tcl` of `9874549`, on runs/302's A0 top and slice B0), new cells inside
-  a fence join it: setup +4.3 ps at SS, hold +6.8 ps at FF with 10 ps, both modes; 31 pins still read 100.6 to
-  107.5 ps at SS (the `place0_data` and `place3_data` ports and the A0 repeaters beside them); 1,000 changes
-  (3.89%), DRC 0, LVS, IR 0.83%. Its sign-off also fails the record check, as `runs/signoff.csv` holds run 302's
-  top B0, and its levels check while the slice's B0 fails.
+- Slice B0, best and current: the third attempt (runs/304, four ECO rounds, each on the last one's extraction;
+  scripts of `8186fff`) gives SIGNOFF OPEN: setup +5.5 ps at SS, hold +5.7 ps at FF with 10 ps uncertainty in both
+  modes, 827 changes (3.13%), DRC 0, LVS, IR 0.54%. Electrical stays open on 16 signal pins at 100.0 to 101.8 ps and
+  on the frozen clock pins behind the context clock gates (below). Attempts 1 and 2 (runs/301, runs/302) left 22 pins
+  at up to 103 ps and 21 at up to 108 ps, and attempt 2 missed setup and hold.
+- Top B0: the best is the second attempt (runs/303: setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps, 1,000
+  changes), built against the slice's second attempt. The third (runs/304, four rounds against the current slice)
+  misses setup by 16.5 ps and leaves 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input
+  ports of the north edge and the port buffers beside them. Each top round read 10 ps of setup in its session and 4
+  to 22 ps less on its extraction, on those port paths, which A0 left at +9.1 ps.
 - The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
-  and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`).
+  and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`, seen again with signoff
+  1.6d). Neither B0 level can therefore reach SIGNOFF PASS, and the top's levels check waits on the slice's.
+- Flat timing on runs/304's B0 (`make check-flat-timing-b0`) fails: setup -21.9 ps at SS on the top's north port
+  paths, 186 signal pins over 100 ps (the top's 50 and the slice's 16 in each copy) and 16 clock pins at 151.8 ps,
+  while hold is met at +4.1 ps with 10 ps in both modes (runs/302: -3.2 ps).
 
-Every miss stands in `signoff/pending` with its attempts. `make handoff` and the release (issue "Hand-off views,
-integration notes and release 1.0") wait for B0. The review table is `doc/design_review.rst`.
+Every miss stands in `signoff/pending` with its attempts. `make handoff` and release 1.0 wait for B0. The review table
+is `doc/design_review.rst`.
 
 ![routed top](doc/images/csb_top_routed.png)
 
@@ -67,30 +71,31 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
 | static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
-| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 (`make check-targets-b0`): slice 1,194 (2.00%) in runs/301 and 1,201 (2.00%) in runs/302; top 962 (1.93%) in runs/302 | runs/301, runs/302 |
-| B0 hold at FF, slice | >= 0 with 10 ps uncertainty | attempt 1 +0.96 ps; attempt 2 -3.2 ps (5 scan paths) | runs/301 `63d8e7c`; runs/302 `6a6ed85` |
-| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +6.8 ps in both attempts; no failing endpoint in any class in attempt 1 (A0: +4.3 ps) | runs/302, runs/303 |
-| B0 transition, slice | <= 100 ps on signal nets | attempt 1: 22 signal pins at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins | runs/301; runs/302 |
-| B0 transition, top | <= 100 ps on signal nets | attempt 1: 313 pins over, worst 150.5 ps; attempt 2: 31 pins, worst 107.5 ps | runs/302 `6a6ed85`; runs/303 `9874549` |
-| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 1 +5.7 ps, attempt 2 -9.7 ps (TNS -77.5 ps); top attempt 1 -57.2 ps (TNS -477.5 ps), attempt 2 +4.3 ps, TNS 0 | runs/301; runs/302; runs/303 |
-| B0 changes | <= 5% of A0's instances | slice 664 (2.51%) in attempt 1, 1,268 (4.80%) in attempt 2, of 1,320; top 1,186 (4.61%) in attempt 1, 1,000 (3.89%) in attempt 2, of 1,285 | frozen check, runs/301, runs/302, runs/303 |
+| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 (`checks/eco_targets.tcl`, A0 and B0 buffers together): slice 1,200 (2.01%), top 962 (1.97%) in runs/304 | runs/304 |
+| B0 hold at FF, slice | >= 0 with 10 ps uncertainty | +5.7 ps in func and shift (attempt 3); attempt 1 +0.96 ps, attempt 2 -3.2 ps (5 scan paths) | runs/304 `8186fff`; runs/301; runs/302 |
+| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +8.4 ps in func and shift (attempt 3); +6.8 ps in attempts 1 and 2 (A0: +4.3 ps) | runs/304 `fafbf4f`; runs/302; runs/303 |
+| B0 transition, slice | <= 100 ps on signal nets | attempt 3: 16 signal pins at 100.0 to 101.8 ps; attempt 1: 22 at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins each time | runs/304; runs/301; runs/302 |
+| B0 transition, top | <= 100 ps on signal nets | attempt 2: 31 pins, worst 107.5 ps; attempt 3: 50 pins, worst 109.2 ps; attempt 1: 313 pins, worst 150.5 ps | runs/303 `9874549`; runs/304; runs/302 |
+| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 3 +5.5 ps, TNS 0 (attempt 1 +5.7 ps, attempt 2 -9.7 ps); top attempt 2 +4.3 ps, TNS 0, attempt 3 -16.5 ps (TNS -52.9 ps, 5 endpoints at the `place0_data` ports), attempt 1 -57.2 ps | runs/304; runs/301; runs/302; runs/303 |
+| B0 changes | <= 5% of A0's instances | frozen check: slice 827 (3.13%) in attempt 3, 664 and 1,268 before, of 1,320; top TOP_CHANGES in attempt 3, 1,000 (3.89%) in attempt 2, 1,186 in attempt 1, of 1,285 | runs/304, runs/303, runs/301, runs/302 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
 ### Port budgets at the top
 
 Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
-`make port-slack` on runs/302's top sign-offs (`6a6ed85`). B0 is its first, failing attempt.
+`make port-slack` on runs/302's A0 top sign-off (`6a6ed85`) and on runs/304's B0 top sign-off (the third attempt, which
+misses setup at the `place0_data` ports).
 
 | interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
 |---|---|---|---|---|---|
-| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +166.5 / +29.5 ps | +401.5 / +64.8 ps |
-| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +82.2 / +29.6 ps | +355.3 / +61.5 ps |
-| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | -57.2 / +12.3 ps | +39.3 / +106.0 ps |
-| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +9.7 / +35.0 ps | +250.7 / +60.4 ps |
-| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +65.0 / +26.3 ps | +237.9 / +74.1 ps |
-| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5203.1 / +88.9 ps | +5174.8 / +188.9 ps |
-| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5383.6 / +132.2 ps | +5466.6 / +146.5 ps |
+| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +167.9 / +29.4 ps | +401.2 / +65.1 ps |
+| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +124.1 / +29.3 ps | +357.8 / +60.8 ps |
+| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | -16.5 / +10.3 ps | +35.9 / +106.3 ps |
+| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +26.2 / +35.2 ps | +251.4 / +60.2 ps |
+| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +64.8 / +25.9 ps | +238.1 / +74.5 ps |
+| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5193.6 / +88.3 ps | +5179.1 / +189.0 ps |
+| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5382.5 / +131.9 ps | +5466.6 / +146.4 ps |
 
 ## Layout of the repository
 
