@@ -174,7 +174,7 @@ the pin itself then reads over 100 ps. ``checks/eco_targets.tcl`` counts 1,093 c
 resized of which 36 Vt swaps), hold buffers 1.97% of cell area, no SLVT cell, the grid as in A0, and no clock net or
 clock driver changed (52 clock nets rerouted by the router).
 
-(TOP_SIGNOFF)
+The top's sign-off was still running when this record was written; its verdict follows below when it ends.
 
 Flat timing and the project's checks
 ------------------------------------
@@ -196,7 +196,7 @@ The 16 clock pins are ``clkbuf_gate_303/A`` and one other gated clock pin in eac
 rerouted in the slice, none of them changed in its pins or drivers).
 
 The four-state check passes on the B0 top's sign-off netlist with the slice's (``checks/four_state.sh``, 14 control
-outputs known after reset). (TOP_SCAN)
+outputs known after reset). The top's scan shift simulation on the B0 database was still running.
 
 View against flat timing at the slices' boundary
 ------------------------------------------------

@@ -251,7 +251,7 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
        pins at up to 101.8 ps and the frozen clock pins); top SIGNOFF FAIL on slack and slew (north input ports)
      - slice +5.5 ps, top -16.5 ps
      - slice 0, top -52.9 ps (5 endpoints)
-     - slice +5.7 ps, top (TOP_HOLD) (10 ps uncertainty)
+     - slice +5.7 ps, top +8.4 ps (10 ps uncertainty)
      - -
-     - 0 (3 of 3 items), slice (TOP_DRC)
-     - slice 827 changes (3.13%), top (TOP_CHANGES)
+     - 0 (3 of 3 items), slice; top in its sign-off
+     - slice 827 changes (3.13%), top 1,093 (4.25%, eco_targets)
