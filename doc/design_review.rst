@@ -128,12 +128,11 @@ far.
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - open: B0 fits the change budget at both levels but is not signed off. Slice, run 301: 664 changes (2.51%),
-       setup +5.7 ps, hold +0.96 ps at 10 ps, 22 signal pins at up to 103 ps; run 302 (second round to 95 ps): 1,268
-       changes (4.80%), setup -9.7 ps, hold -3.2 ps. Top, run 302: 1,186 changes (4.61%), hold +6.8 ps at 10 ps, setup
-       -57.2 ps from port buffers that the legalizer moved out of the port fences; run 303, with new cells kept in
-       the fences: setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps. Hold buffers stay under 2.1% of
-       cell area. The misses stand in ``signoff/pending``
+     - open: B0 fits the change budget at both levels in all three attempts but is not signed off. The best slice
+       (run 304): 827 changes (3.13%), setup +5.5 ps, hold +5.7 ps at 10 ps, 16 signal pins at up to 101.8 ps, SIGNOFF
+       OPEN. The best top (run 303): 1,000 changes (3.89%), setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps at
+       the north input ports; run 304's top missed setup by 16.5 ps there. Hold buffers stay under 2.1% of cell area,
+       and flat hold across the hierarchy is +4.1 ps (run 304). The misses stand in ``signoff/pending``
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.

@@ -402,4 +402,11 @@ configurations with the same limits and a frozen table.
 For the chip, B0 keeps A0's outline, pins, supply pins and scan chains, to which its sign-off's frozen check and
 ``checks/eco_targets.tcl`` hold it. Its netlists, parasitics, timing views and constraints are new, and its top is built
 and signed off against the B0 slice views, so the files of one revision must not be mixed with the other's. B0's figures
-are given in the README once its sign-off has run.
+are in the README. B0 is not signed off: the slice ends SIGNOFF OPEN on transition, and the top misses transition at the
+``place0_data`` and ``place3_data`` input ports of the north edge (runs/303, runs/304). Integration should treat the
+north placement-ack inputs as the block's tightest boundary in either revision.
+
+Note that the top's sign-off reads the slices through their timing views, and those views read hold better than flat
+timing does on every slice group: by 7 to 10 ps on the slice inputs and by up to 57 ps on the readys that leave the
+slices (``make boundary-classes``, runs/304). Hold across the hierarchy is therefore judged by flat timing
+(``make check-flat-timing-b0``), which reads +4.1 ps with 10 ps of uncertainty on B0.
