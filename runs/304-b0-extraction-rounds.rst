@@ -195,6 +195,11 @@ The 16 clock pins are ``clkbuf_gate_303/A`` and one other gated clock pin in eac
 150 ps: the router moved wires of these frozen nets beside the changed ones (``checks/eco_targets.tcl``: 61 clock nets
 rerouted in the slice, none of them changed in its pins or drivers).
 
+Failing hold endpoints at FF with 10 ps by class (``scripts/hold_classes.tcl`` on each level's B0 sign-off, func and
+shift): none in any class (ring hop, scan path, SRAM output, input port, other) at either level, worst +5.7 ps in the
+slice and +8.4 ps at the top. Before the ECO, on A0 with 10 ps, there were none either (slice +3.5 ps, top +4.3 ps,
+runs/302), and runs/302's B0 slice had 5 failing scan paths.
+
 The four-state check passes on the B0 top's sign-off netlist with the slice's (``checks/four_state.sh``, 14 control
 outputs known after reset). The top's scan shift simulation on the B0 database was still running.
 
