@@ -174,7 +174,14 @@ the pin itself then reads over 100 ps. ``checks/eco_targets.tcl`` counts 1,093 c
 resized of which 36 Vt swaps), hold buffers 1.97% of cell area, no SLVT cell, the grid as in A0, and no clock net or
 clock driver changed (52 clock nets rerouted by the router).
 
-The top's sign-off was still running when this record was written; its verdict follows below when it ends.
+The top's sign-off (``signoff run signoff/csb_top_b0.toml -j 8 --record``, commit ``fafbf4f`` with the pending rows
+for slack and the record updated, 20:47 to 21:46 UTC): SIGNOFF OPEN csb_top_b0, 27 passed; open: slack, electrical
+and levels, each on its pending row. Setup -16.5 ps at SS (5 endpoints, TNS -52.9 ps), hold +8.4 ps at FF with 10 ps
+in func and shift, DRC 0 (3 of 3 items), LVS, IR 0.83% (5.83 mV), 337.02 mW, port skew 45.1 ps. The frozen check counts
+1,252 changes (832 added, 261 resized, 159 moved, 0 removed; 4.87% of 25,710, against 1,285): the 159 moved cells are
+ones that ``checks/eco_targets.tcl`` does not count, as in the slice. The record check wrote the run's 19 figures to
+``runs/signoff.csv``. Attempt 2 (runs/303) stays the best top: setup +4.3 ps and 31 pins over 100 ps, though against
+the slice's second attempt.
 
 Flat timing and the project's checks
 ------------------------------------

@@ -248,10 +248,10 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
    * - 304
      - both
      - B0 third attempt, four ECO rounds each on the last one's extraction: slice SIGNOFF OPEN (electrical: 16 signal
-       pins at up to 101.8 ps and the frozen clock pins); top SIGNOFF FAIL on slack and slew (north input ports)
+       pins at up to 101.8 ps and the frozen clock pins); top SIGNOFF OPEN, its slack, slew and levels misses all pending (north input ports)
      - slice +5.5 ps, top -16.5 ps
      - slice 0, top -52.9 ps (5 endpoints)
      - slice +5.7 ps, top +8.4 ps (10 ps uncertainty)
      - -
-     - 0 (3 of 3 items), slice; top in its sign-off
-     - slice 827 changes (3.13%), top 1,093 (4.25%, eco_targets)
+     - 0 (3 of 3 items), both
+     - slice 827 changes (3.13%), top 1,252 (4.87%)

@@ -22,7 +22,8 @@ B0 has had three attempts at each level, each within its change budget:
   at up to 103 ps and 21 at up to 108 ps, and attempt 2 missed setup and hold.
 - Top B0: the best is the second attempt (runs/303: setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps, 1,000
   changes), built against the slice's second attempt. The third (runs/304, four rounds against the current slice)
-  misses setup by 16.5 ps and leaves 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input
+  ends SIGNOFF OPEN (1,252 changes, 4.87%; DRC 0, LVS, IR 0.83%, hold +8.4 ps) but misses setup by 16.5 ps and
+  leaves 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input
   ports of the north edge and the port buffers beside them. Each top round read 10 ps of setup in its session and 4
   to 22 ps less on its extraction, on those port paths, which A0 left at +9.1 ps.
 - The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
@@ -77,7 +78,7 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 | B0 transition, slice | <= 100 ps on signal nets | attempt 3: 16 signal pins at 100.0 to 101.8 ps; attempt 1: 22 at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins each time | runs/304; runs/301; runs/302 |
 | B0 transition, top | <= 100 ps on signal nets | attempt 2: 31 pins, worst 107.5 ps; attempt 3: 50 pins, worst 109.2 ps; attempt 1: 313 pins, worst 150.5 ps | runs/303 `9874549`; runs/304; runs/302 |
 | B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 3 +5.5 ps, TNS 0 (attempt 1 +5.7 ps, attempt 2 -9.7 ps); top attempt 2 +4.3 ps, TNS 0, attempt 3 -16.5 ps (TNS -52.9 ps, 5 endpoints at the `place0_data` ports), attempt 1 -57.2 ps | runs/304; runs/301; runs/302; runs/303 |
-| B0 changes | <= 5% of A0's instances | frozen check: slice 827 (3.13%) in attempt 3, 664 and 1,268 before, of 1,320; top 1,093 in attempt 3 by `checks/eco_targets.tcl` (4.25%), 1,000 (3.89%) in attempt 2, 1,186 in attempt 1, of 1,285 | runs/304, runs/303, runs/301, runs/302 |
+| B0 changes | <= 5% of A0's instances | frozen check: slice 827 (3.13%) in attempt 3, 664 and 1,268 before, of 1,320; top 1,252 (4.87%) in attempt 3, 1,000 (3.89%) in attempt 2, 1,186 in attempt 1, of 1,285 | runs/304, runs/303, runs/301, runs/302 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
 | cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
 
