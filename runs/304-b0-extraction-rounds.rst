@@ -208,7 +208,7 @@ slice and +8.4 ps at the top. Before the ECO, on A0 with 10 ps, there were none 
 runs/302), and runs/302's B0 slice had 5 failing scan paths.
 
 The four-state check passes on the B0 top's sign-off netlist with the slice's (``checks/four_state.sh``, 14 control
-outputs known after reset). The top's scan shift simulation on the B0 database was still running.
+outputs known after reset). The scan shift simulation passes through all eight top chains (5,815 to 5,817 elements, 7 lockup latches each) on the B0 top's database with the B0 slice's netlist.
 
 View against flat timing at the slices' boundary
 ------------------------------------------------

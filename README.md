@@ -32,6 +32,9 @@ B0 has had three attempts at each level, each within its change budget:
 - Flat timing on runs/304's B0 (`make check-flat-timing-b0`) fails: setup -21.9 ps at SS on the top's north port
   paths, 186 signal pins over 100 ps (the top's 50 and the slice's 16 in each copy) and 16 clock pins at 151.8 ps,
   while hold is met at +4.1 ps with 10 ps in both modes (runs/302: -3.2 ps).
+  On the same databases the four-state check, the scan shift simulation through every chain and
+  `checks/eco_targets.tcl` (changes, hold buffers 2.01% and 1.97% of cell area, no SLVT, grid and clock nets as in A0)
+  pass at both levels, and no hold endpoint fails at 10 ps in any class.
 
 Every miss stands in `signoff/pending` with its attempts. `make handoff` and release 1.0 wait for B0. The review table
 is `doc/design_review.rst`.
