@@ -166,11 +166,13 @@ endpoints. The run with the 15 ps margin went on to GDS and is this attempt's to
      - 50 pins, worst 109.2 ps (``b0_fourth_last_port_723639/A`` and ``place0_data[12]``)
      - -
 
-The rounds converge at the slice but not at the top. Every top round read 10 ps of setup in its session and 4 to
-22 ps less on its extraction, and the misses sit on the same paths each time: the ``place0_data`` and ``place3_data``
-input ports of the north edge, whose nets the SDC's ``BUFx2`` drives into port buffers inside the north port fence,
-and whose paths A0 left at +9.1 ps. A buffer put in at such a pin is legalized where the crowded fence has room, and
-the pin itself then reads over 100 ps. ``checks/eco_targets.tcl`` counts 1,093 changes (4.25%; 832 added, 261
+The rounds converge at the slice but not at the top. Every top round read 10 ps of setup in its session and 8 to
+22 ps less on its extraction (the extractions' worst paths were not read round by round). At sign-off, as in runs/303,
+every miss is at the ``place0_data`` and ``place3_data`` input ports of the north edge, whose nets the SDC's ``BUFx2``
+drives into port buffers inside the north port fence, and whose paths A0 left at +9.1 ps. These pins lie within about
+3 um of each other. The fourth round's port buffers landed 3.5 to 9.6 um from their pins inside the fence, and one
+(for ``place0_data[19]``) 20.1 um away outside it (read from the final database with a scratch OpenROAD session), and
+the routed port nets then read up to 109.2 ps at the pins and at the buffers' inputs. ``checks/eco_targets.tcl`` counts 1,093 changes (4.25%; 832 added, 261
 resized of which 36 Vt swaps), hold buffers 1.97% of cell area, no SLVT cell, the grid as in A0, and no clock net or
 clock driver changed (52 clock nets rerouted by the router).
 

@@ -24,7 +24,7 @@ B0 has had three attempts at each level, each within its change budget:
   changes), built against the slice's second attempt. The third (runs/304, four rounds against the current slice)
   ends SIGNOFF OPEN (1,252 changes, 4.87%; DRC 0, LVS, IR 0.83%, hold +8.4 ps) but misses setup by 16.5 ps and
   leaves 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input
-  ports of the north edge and the port buffers beside them. Each top round read 10 ps of setup in its session and 4
+  ports of the north edge and the port buffers beside them. Each top round read 10 ps of setup in its session and 8
   to 22 ps less on its extraction, on those port paths, which A0 left at +9.1 ps.
 - The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
   and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`, seen again with signoff
