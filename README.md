@@ -133,7 +133,7 @@ project's sign-off.
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
 | `make model` | the protocol models |
 
-On a clean clone of commit `ac4cd1a`, started with `env -i` (only `PATH` kept) and an empty `HOME`, `.ci/run` (which calls `make ci`) passed in 15 min 33 s, alone. On `3a8bbdf` with `HOME` unset it had passed in 20 min 41 s,
+On a clean clone of commit `c100728`, started with `env -i` (only `PATH` kept) and an empty `HOME`, `.ci/run` (which calls `make ci`) passed in 17 min 20 s, alone; on `ac4cd1a` it had passed in 15 min 33 s. On `3a8bbdf` with `HOME` unset it had passed in 20 min 41 s,
 with a top sign-off running beside it (`make ci` no longer prints a summary line of its own since then); on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
