@@ -23,8 +23,8 @@ B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 # Repair times the nets that it changes on placement estimates, which read
 # setup 17 to 28 ps better and transition up to 8% lower than their
 # extraction (runs/301 to 303), so each round mends what the last one's
-# extraction shows. The fourth sizes cells only, apart from hold buffers
-# (ECO_LAST). B0_RESUME=N starts at round N from the databases and
+# extraction shows. The fourth repairs setup to a 15 ps margin (ECO_LAST, see
+# each level's script). B0_RESUME=N starts at round N from the databases and
 # extractions of the rounds before it, which must be there; every database
 # from round N on is removed first, so that a stale one is never taken for a
 # new one.

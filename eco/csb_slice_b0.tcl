@@ -51,13 +51,11 @@ set connections [eco_connections $block]
 # repair_design's.
 set last [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
 set setup_options {-setup_margin 10 -skip_buffer_removal}
-if {$last} {
-    set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
-}
 # The sign-off's extraction read 7 pins at 100.2 to 101.0 ps that the third
 # round's own read under 100 (runs/304), so the last round takes the nets
 # over 98 ps.
 if {$last} {
+    set setup_options {-setup_margin 15 -skip_buffer_removal -skip_buffering -skip_gate_cloning}
     set_max_transition 98 [current_design]
 }
 set slow_nets [eco_slew_nets]

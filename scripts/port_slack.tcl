@@ -6,6 +6,7 @@
 # with its parasitics under each instance, in place of the views; scripts/boundary_classes.py compares the two tables.
 
 set script [file normalize [info script]]
+source [file join [file dirname $script] sta_session.tcl]
 
 proc setting {name default} {
     if {[info exists ::env($name)]} {
@@ -88,13 +89,7 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
     lassign [split $::env(PORT_SLACK_SESSION) /] mode corner
     set tag [dict get $corners $corner]
     set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty $libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
+    read_asap7_corner $tag
     if {$flat} {
         read_liberty $libraries/fakeregfile_128x64.lib
         read_liberty $libraries/fakeregfile_32x46.lib
@@ -147,31 +142,12 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
         set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
     }
 
-    proc worst {label side args} {
-        set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-            puts "SLACK $label none no_path -"
-            return
-        }
-        set worst ""
-        foreach end $ends {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set from [get_full_name [get_property $end startpoint]]
-                set to [get_full_name [get_property $end endpoint]]
-            }
-        }
-        # Slack comes back in the SDC's unit (ps).
-        puts [format "SLACK %s %.1f %s %s" $label $worst $from $to]
-    }
-
     set side [dict get {slow max fast min} $corner]
     foreach name [dict get $measured $mode top] {
         foreach direction {in out} {
             set ports [get_ports -filter "direction == [dict get {in input out output} $direction]" \
                 [dict get $interfaces $name]]
-            worst "$mode $corner top $name $direction" $side [dict get {in -from out -to} $direction] $ports
+            worst_slack "$mode $corner top $name $direction" $side [dict get {in -from out -to} $direction] $ports
         }
     }
     # A slice output starts no path of its own, since the view's clock pin launches it.
@@ -179,7 +155,7 @@ if {[info exists ::env(PORT_SLACK_SESSION)]} {
         if {$name ni [dict get $measured $mode slices]} continue
         set pins [get_pins [lmap pattern $patterns {string cat u_slice*/ $pattern}]]
         set option [expr {$flat ? "-through" : [dict get {in -to out -through} $direction]}]
-        worst "$mode $corner slices $name $direction" $side $option $pins
+        worst_slack "$mode $corner slices $name $direction" $side $option $pins
         # the slew at the loads of the nets that the slices drive
         if {$direction eq "out" && $corner eq "slow"} {
             set worst 0.0

@@ -3,6 +3,7 @@
 # SLICE_PORT_SLACK_REVISION is A0 (default) or B0, and SLICE_PORT_SLACK_SIGNOFF names another sign-off run folder.
 
 set script [file normalize [info script]]
+source [file join [file dirname $script] sta_session.tcl]
 
 proc setting {name default} {
     if {[info exists ::env($name)]} {
@@ -51,13 +52,7 @@ if {[info exists ::env(SLICE_PORT_SLACK_SESSION)]} {
     lassign [split $::env(SLICE_PORT_SLACK_SESSION) /] mode corner
     set tag [dict get {slow SS fast FF} $corner]
     set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty $libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
+    read_asap7_corner $tag
     # The register files ship a typical view only, which stands in at both corners.
     read_liberty $libraries/fakeregfile_128x64.lib
     read_liberty $libraries/fakeregfile_32x46.lib
@@ -97,29 +92,10 @@ if {[info exists ::env(SLICE_PORT_SLACK_SESSION)]} {
         source $file
     }
 
-    proc worst {label side args} {
-        set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-            puts "SLACK $label none - -"
-            return
-        }
-        set worst ""
-        foreach end $ends {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set from [get_full_name [get_property $end startpoint]]
-                set to [get_full_name [get_property $end endpoint]]
-            }
-        }
-        # Slack comes back in the SDC's unit (ps).
-        puts [format "SLACK %s %.1f %s %s" $label $worst $from $to]
-    }
-
     set side [dict get {slow max fast min} $corner]
     foreach {name direction patterns} $groups {
         set ports [get_ports $patterns]
-        worst "$mode $corner $name $direction" $side [dict get {in -from out -to} $direction] $ports
+        worst_slack "$mode $corner $name $direction" $side [dict get {in -from out -to} $direction] $ports
     }
     exit 0
 }
