@@ -146,7 +146,8 @@ checks-b0: check-four-state-b0 check-scan-b0 check-targets-b0 check-flat-timing-
 
 # Every level of both revisions from the sources to GDS, the four sign-offs and
 # the project's own checks. B0 starts from A0's routed databases and sign-off
-# parasitics; with -j2 the slice's sign-offs run beside the top's builds.
+# parasitics. With -j3 the slice's sign-offs run beside the top's builds, the
+# top's ECO beside the slice's B0 sign-off, and A0's checks beside B0.
 # A sign-off's exit status goes to build/signoff/NAME.exit, beside its folder
 # (each run empties that), so that one miss does not stop the other levels,
 # B0 or the checks; `make signoff` then exits 1 if any of them failed.
@@ -158,17 +159,28 @@ define signoff_run
 	signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1); echo $$? > $(SIGNOFF_OUT)/$(1).exit
 endef
 .PHONY: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0 signoff-verdicts
+.PHONY: signoff-slice-b0 signoff-top-b0 signoff-checks signoff-checks-b0
 signoff-csb_slice: slice-final
 	$(call signoff_run,csb_slice,6)
 signoff-csb_top: top-final
 	$(call signoff_run,csb_top,8)
-signoff-csb_slice_b0: signoff-csb_slice
+# each level's ECO, once its A0 sign-off has written the parasitics it starts from
+signoff-slice-b0: signoff-csb_slice
 	eco/b0.sh csb_slice eco
-	$(call signoff_run,csb_slice_b0,6)
-signoff-csb_top_b0: signoff-csb_top signoff-csb_slice_b0
+signoff-top-b0: signoff-csb_top signoff-slice-b0
 	eco/b0.sh csb_slice views
 	eco/b0.sh csb_top eco
+signoff-csb_slice_b0: signoff-slice-b0
+	$(call signoff_run,csb_slice_b0,6)
+signoff-csb_top_b0: signoff-top-b0 signoff-csb_slice_b0
 	$(call signoff_run,csb_top_b0,8)
+# the own checks of each revision once its sign-offs have written the netlists they read
+signoff-checks: signoff-csb_slice signoff-csb_top
+	rm -f $(SIGNOFF_OUT)/checks.exit
+	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_OUT)/checks.exit
+signoff-checks-b0: signoff-csb_slice_b0 signoff-csb_top_b0
+	rm -f $(SIGNOFF_OUT)/checks-b0.exit
+	$(MAKE) --no-print-directory -k checks-b0; echo $$? > $(SIGNOFF_OUT)/checks-b0.exit
 
 # each sign-off's verdict line and exit status, and the checks' status; exit 1 on any miss
 signoff-verdicts:
@@ -184,9 +196,7 @@ signoff-verdicts:
 		[ "$$status" = 0 ] || fail=1; \
 	done; exit $$fail
 
-signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0
-	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_OUT)/checks.exit
-	$(MAKE) --no-print-directory -k checks-b0; echo $$? > $(SIGNOFF_OUT)/checks-b0.exit
+signoff: signoff-csb_slice signoff-csb_top signoff-csb_slice_b0 signoff-csb_top_b0 signoff-checks signoff-checks-b0
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # hand-off folders build/handoff/A0 and B0, with each level's database, GDS,

@@ -127,7 +127,7 @@ project's sign-off.
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j2` runs the slice's beside the top's builds), then `make checks checks-b0` and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`): 358 min 44 s, then `make handoff-views` 6 min 19 s |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`): 358 min 44 s, then `make handoff-views` 6 min 19 s |
 | `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
 | `make port-slack`, `make slice-port-slack` | worst slack per interface at the top's ports and per port group of the slice, from the sign-offs of each revision |
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
