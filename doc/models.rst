@@ -1,8 +1,8 @@
 Lyndon-CSB protocol models
 ==========================
 
-The ordering and replay rules of the block were model-checked before ``csb_order`` and ``csb_commit`` were written. We
-use two small Murphi models. ``model/csb_messages.m`` follows whole messages between the upstream, the top and one
+The ordering and replay rules of the block were model-checked before ``csb_order`` and ``csb_commit`` were written,
+in two small Murphi models. ``model/csb_messages.m`` follows whole messages between the upstream, the top and one
 slice, and ``model/csb_pipeline.m`` follows one slice edge by edge with every flop and SRAM that the rules touch.
 ``model/run.sh`` (``make model``) builds both with Rumur, runs them into ``build/model/``, and also runs deliberately
 broken variants, each of which must stop on its own error. The models run outside CI.

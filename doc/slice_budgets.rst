@@ -19,7 +19,7 @@ sees one of two wires:
 - far: the per-slice arbiter register at the spine's west end or centre for inputs of a west slice, or the row merge
   register at the east end for outputs of an east slice, up to about 250 um away.
 
-The budgets were chosen before placement. We timed a register, a chain of repeaters and a register in OpenSTA at the
+The budgets were chosen before placement from a register, a chain of repeaters and a register timed in OpenSTA at the
 slow corner with the 5% derate, with each repeater loaded by the platform's wire capacitance (0.173 fF/um) and 0.5 RC
 added for the wire resistance (32 ohm/um). BUFx12f repeaters every 100 um cost about 69 ps per 100 um (41 ps of cell
 and 28 ps of wire). A flop with a light load takes about 60 ps from clock to output and its setup is about 28 ps.
@@ -38,7 +38,7 @@ These are estimates from an unplaced chain.
      - 70 ps
      - 200 ps
 
-We give the top 500 ps each way, which leaves it 235 ps at the far input. The slice keeps 611 ps, less 35 ps of setup
+The top gets 500 ps each way, which leaves it 235 ps at the far input. The slice keeps 611 ps, less 35 ps of setup
 uncertainty, for its input buffer, the wire to its input register and the setup (or for clock to output and the wire
 to the pin). The two readys of the output streams are the exception. Inside the slice they advance the completion
 FIFO's read pointer through a 5-bit increment and enable 46 output flops, so they get 400 ps outside, still 135 ps

@@ -270,7 +270,7 @@ The sign-off's mutant check at ``8d4f1c5`` catches every mutant of the top's dra
 control set. Two control mutants survive:
 
 - ``!busy`` held at 1 in the ring node's ``take_request`` (``csb_ring_node``). A new request also needs ``armed``,
-  which returns only after the request has been seen low, so we believe no port sequence reaches the difference. This
+  which returns only after the request has been seen low, so no port sequence is expected to reach the difference. This
   has not been proved.
 - ``advance`` held at 1 in ``csb_round_robin``. It only changes which of several ready connections is served next.
   The interface leaves that order free and bounds only the wait, which the ``fairness`` run still checks.

@@ -16,8 +16,8 @@ The netlist holds 8,126 ``DFFHQNx1`` (8,120 of them scan candidates, 6 in the th
 ``DFFASRHQNx1`` in the two reset synchronizers, 640 ``ICGx1`` from ``csb_clock_gate``, 1,745 buffers and 16 tie cells.
 15,686 cells are LVT and 23,967 RVT. The five register files account for 1,183 um2 of the Liberty area.
 
-At 39,658 cells the slice is 53% over the plan's 26,000, so ``CONTEXTS`` has to come down. To find the value we
-synthesized the same RTL again with build copies of ``csb_pkg`` at three other values (only ``CONTEXTS`` changed,
+At 39,658 cells the slice is 53% over the plan's 26,000, so ``CONTEXTS`` has to come down. To find the value, the same
+RTL was synthesized again with build copies of ``csb_pkg`` at three other values (only ``CONTEXTS`` changed,
 ``VERILOG_FILES`` given on the command line):
 
 .. list-table::
@@ -45,7 +45,7 @@ synthesized the same RTL again with build copies of ``csb_pkg`` at three other v
      - 8,126
 
 Each context costs about 225 cells and 30 um2. 67 is the value nearest 26,000 (66 would give about 25,830), and 64 is the
-nearest power of two. We propose 67 and sized the slice outline for it; 64 fits the same outline at 50.6% starting
+nearest power of two. The proposal is 67, and the slice outline is sized for it; 64 fits the same outline at 50.6% starting
 utilization.
 
 Outline
@@ -63,6 +63,6 @@ Decision
 --------
 
 ``CONTEXTS`` is 67. The flow later moved to flat synthesis (run 002), which maps the same RTL into fewer cells: 22,297
-at 67 on the final RTL (run 005), so about 85 would now bring the synthesized count nearest 26,000. We kept 67, since
+at 67 on the final RTL (run 005), so about 85 would now bring the synthesized count nearest 26,000. 67 was kept, since
 the specification's 26,000 counts placed instances (about 220,000 for the block) and the slice at 67 holds 25,085
 instances after placement and 28,378 after its clock tree and hold repair, while 85 would add about 4,000 more.

@@ -31,7 +31,7 @@ mask of the context in commit, the ready vector, the round robin and the grant e
                                1102.6   data arrival time
                                 -76.6   slack (VIOLATED)
 
-The stock flow repairs setup only after the clock tree, so we added ``repair_timing`` on the legal placement
+The stock flow repairs setup only after the clock tree, so the flow gained ``repair_timing`` on the legal placement
 (``flow/csb_slice/place_repair.tcl``, a POST_DETAIL_PLACE hook), followed by another legalization. Since then the
 commit engine's ready vector no longer masks the context in commit, which removed the decoder from the loop, and the
 latest run met setup before any repair.

@@ -18,8 +18,8 @@ On the placed database of 003 it passes in 3 s (``make slice-check``):
    check: ok   chain 3: 1330 elements, ends on a lockup latch, matches the chain file
    check: 0 misses
 
-To see it fail we wrote a copy of that database under ``build/slice/badcopy`` with the placement bitmap
-(``u_place.u_bitmap.g_128x64.u_macro``) turned to MY, and ran the check on it with ``CHECK_ODB`` pointing at the copy.
+To see it fail, a copy of that database was written under ``build/slice/badcopy`` with the placement bitmap
+(``u_place.u_bitmap.g_128x64.u_macro``) turned to MY, and the check ran on it with ``CHECK_ODB`` pointing at the copy.
 OpenROAD exited 1 and make stopped with an error:
 
 .. code-block:: text

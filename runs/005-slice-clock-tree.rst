@@ -47,7 +47,7 @@ the register files still see the clock about 50 ps after the flops around them (
 *The clock gates.* The stock tree treats the 396 gates as macro sinks. It put them at two depths, 40 to 120 ps ahead of
 the flops, and hung three ``BUFx12`` and a dummy load under each gate for its 7 to 17 flops, 2,042 clock cells in all.
 The gated flops then spread over 70 ps at SS (264 to 339 ps against 264 to 277 ps for the free flops), and at global
-route the gates' enables missed setup by 63 ps (run 006). We tried the obsolete ``-balance_levels`` first, which changed
+route the gates' enables missed setup by 63 ps (run 006). The obsolete ``-balance_levels``, tried first, changed
 nothing. Now the tree is built on ``clk`` and ``ring_clk`` alone (``-clk_nets``), each gate is an ``ICGx4``, and
 ``cts_repair.tcl`` puts one ``BUFx12`` at the middle of each gate's flops. A gate that drove its flops directly gave
 183 ps of clock transition at SS on the 17-flop field registers. A first try buffered the long gated nets with

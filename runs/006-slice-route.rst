@@ -19,7 +19,7 @@ them:
    [INFO GRT-0101] Running extra iterations to remove overflow.
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_order.g_conn\[35\].tail_clk
 
-We stopped it after 35 minutes and built the tree with ``-apply_ndr none`` (run 006b). That routed with no overflow
+It was stopped after 35 minutes, and the tree was built with ``-apply_ndr none`` (run 006b). That routed with no overflow
 in 24 s, but setup missed by 63 ps on the clock gates' enables, as described in run 005. With the tree of run 005e,
 global routing took 6 min 9 s in all (2 min 28 s of it pin access), with no overflow and 53% of M2 used.
 

@@ -27,7 +27,7 @@ poison merge's, from slice 7's input skid at (421, 109) through round-robin gate
 output register at the east edge, with 20 repeaters on the way. ``make top-place`` stops at detailed placement, so the
 ORFS ``place_repair_timing`` step of run 102 did not run.
 
-We first took that for the timing-driven placer chasing slice output paths and gave the top's registers the slices'
+That was first taken for the timing-driven placer chasing slice output paths, and the top's registers got the slices'
 insertion delay as ideal latency through the placement. That was wrong. OpenSTA already times an ideal clock at a
 block's own registers, and subtracts the view's clock tree path at the block pin:
 

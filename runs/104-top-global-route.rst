@@ -34,7 +34,7 @@ Second pass
 -----------
 
 The capacity reduction went to 15% in ``route_layers.tcl`` (``PRE_GLOBAL_ROUTE_TCL``; the platform's ``FASTROUTE_TCL``
-is read only at the floorplan, so our first attempt at it changed nothing and was stopped), with 15 extra iterations
+is read only at the floorplan, so the first attempt through it changed nothing and was stopped), with 15 extra iterations
 and ``-allow_congestion`` so that the detailed router could show whether the overflow is real:
 
 .. code-block:: text

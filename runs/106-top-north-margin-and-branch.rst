@@ -2,7 +2,7 @@
 ==============================================================================
 
 Run 104 left 1,786 overflowed gcells at the north end of the centre channel, where the ``place*`` pins, their 208
-skid registers and the wires down the channel all met in a 4.5 um margin. We made the north margin 10 um and the centre
+skid registers and the wires down the channel all met in a 4.5 um margin. The north margin is now 10 um and the centre
 channel 11.8 um (11.6 um on the placement grid, the other channels stay at 9.9 um), and the north fence now spans the
 margin 30 um either side of the channel and the channel's top 15 um. The die is 507.7 x 257.9 um (1.97:1).
 

@@ -7,7 +7,7 @@ byte for byte to the one of run 007 (SHA-256 ``20619e03...``), and the top route
 368,875 um of wire. The slice's sign-off passed again on it (``signoff run signoff/csb_slice.toml -j 4``, out folder
 ``build/signoff/csb_slice``, SIGNOFF PASS with 28 checks), so the top's ``levels`` check had a passing slice.
 
-We then ran the top's full sign-off, ``signoff run signoff/csb_top.toml -j 8 --out build/signoff/csb_top``
+The top's full sign-off then ran, ``signoff run signoff/csb_top.toml -j 8 --out build/signoff/csb_top``
 (scripts of commit ``1bd5110``, 1 h 56 min):
 
 .. code-block:: text

@@ -41,10 +41,10 @@ What changed, and why
    * - ``flow/csb_top/final_extract.tcl``, ``eco_closing.tcl``
      - The closing ECO was first put into the final stage, then taken out again (below).
 
-Our own drop probe
+The project's drop probe
 ------------------
 
-Before the rebuild, the variants of the grid were judged with a probe of our own, ``/work/probe/ir_probe.tcl``, which
+Before the rebuild, the variants of the grid were judged with a probe of the project's own, ``/work/probe/ir_probe.tcl``, which
 was not committed. On the routed top of run 107 it removed the supply wires, rebuilt the grid with a variant script,
 set the layer resistances and the instance powers that the sign-off's ir check had used (slices at 40.8 mW each), and
 solved each net. On the unchanged grid it read 2.45% on VDD and 3.39% on VSS, the same as the sign-off's ir check.
@@ -81,7 +81,7 @@ Build
 
 - Synthesis, floorplan and placement ran as before. The stitch gave chains of 492 or 493 ``clk`` flops, the slice,
   and 7 or 8 ``ring_clk`` flops.
-- Clock tree: the first two attempts stopped on our own script. ``repair_clock_nets`` needs parasitics estimated
+- Clock tree: the first two attempts stopped on the project's own script. ``repair_clock_nets`` needs parasitics estimated
   first (EST-0104), and the tree builder does not mark its nets as clock nets, so they are now found by name. The
   tree then had 206 north port registers on 16 leaves, 4 delay buffers on ``ring_clk``'s register branches, and 25 at
   the slices' clock pins.
@@ -175,6 +175,6 @@ mean, against 55.6 ps. It is listed as pending now. The clock-pin slew rows of r
      - 336.5 mW
      - 336.7 mW (326.5 mW in the slices)
 
-Our own scan shift check on the final netlists (``make check-scan``) passed at both levels: 8 top chains of 5,815
+The project's scan shift check on the final netlists (``make check-scan``) passed at both levels: 8 top chains of 5,815
 to 5,817 elements, and 4 slice chains of 1,329. Flat timing and the four-state simulation were not rerun on this top.
 The routed picture is ``doc/images/csb_top_routed.png``, made by ``scripts/layout_image.py`` from this run's GDS.

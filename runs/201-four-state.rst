@@ -6,7 +6,7 @@
 cycles (72 ``clk`` cycles), releases both and then idles for 64 ``ring_clk`` cycles. Every ``*_valid`` and ``*_ready``
 output of the level, ``ring_in_ready`` and ``ring_out_valid`` (and ``ring_rst_out_n`` of the slice) is sampled at each
 falling edge of its clock from the release on, and any x or z fails the run. On the RTL the sources are the ``files``
-list of the level's design file, our register-file models and the kit's sequential Verilog for the ICG cell, read in
+list of the level's design file, the project's register-file models and the kit's sequential Verilog for the ICG cell, read in
 place. With ``--netlist`` the same bench runs on gate-level netlists with the kit's cell models, after
 ``checks/netlist_prep.py`` has mapped LVT and SLVT cells to their RVT twins (the kit ships Verilog for RVT only).
 
@@ -21,7 +21,7 @@ The check cannot run on the RTL as it stands (of either level), so it fails:
    four_state: FAIL: iverilog stopped (exit 1); see build/checks/four_state/csb_top.rtl.compile.log
 
 Icarus 13 reads no packed two-dimensional parameter, and ``COUNTER_ADDRESS`` is one. Nothing else in the RTL stops it.
-To see what the check would say, we compiled a copy of that one file under ``build/checks/try`` with the constant
+To see what the check would say, a copy of that one file was compiled under ``build/checks/try`` with the constant
 declared as ``logic [COUNTERS*8-1:0]`` and indexed ``[i*8 +: 8]``. That run is a diagnosis and not the check's result:
 
 .. code-block:: text
@@ -66,7 +66,7 @@ Netlists
      - PASS, 14 control outputs known in 575 ``clk`` cycles
      - 2 min 1 s
 
-To see it fail we made a copy of the synthesized netlist under ``build/checks/damaged`` in which the AND3 gate that
+To see it fail, a copy of the synthesized netlist was made under ``build/checks/damaged`` in which the AND3 gate that
 drives ``ring_out_valid`` drives a new, unused net instead, so the port has no driver. The script exited 1:
 
 .. code-block:: text

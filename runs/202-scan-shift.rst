@@ -2,7 +2,7 @@
 =========================
 
 ``checks/scan_shift.py`` writes a level's netlist from its database with OpenROAD (``read_db``, ``write_verilog``), builds
-a bench for the level's ports and simulates it in Icarus with the kit's cell models, read in place, and our
+a bench for the level's ports and simulates it in Icarus with the kit's cell models, read in place, and the project's
 register-file models. With ``scan_en`` at 1, resets inactive and ``clk`` and ``ring_clk`` at 100 MHz in phase, a random
 pattern enters every ``scan_in`` at once, and ``scan_out`` is sampled 1 ns before each rising edge. The expected delay of a
 chain is its number of flops in the flow's chain file (``scan_chains.txt``: chain, position, instance, master, clock
@@ -57,8 +57,8 @@ Slice, ``4_cts.odb`` (scan stitched, clock tree built, 28,378 cells)
 The run shifted 1,593 cycles in 1 min 39 s, writing the netlist included, and passed. Chain 3 holds the ring flops between two lockup latches, and
 every chain ends on one.
 
-To see it fail we removed one row (chain 2, position 700) from a copy of the chain file under ``build/checks/damaged``
-and ran the script on the same netlist. It exited 1:
+To see it fail, one row (chain 2, position 700) was removed from a copy of the chain file under
+``build/checks/damaged`` and the script ran on the same netlist. It exited 1:
 
 .. code-block:: text
 

@@ -18,7 +18,7 @@ check cannot pass now. With no run folders it stops at once:
 
    flat_timing: FAIL: missing build/signoff/csb_top/layout/final.v
 
-To see how far it runs, we gave it the netlists written from the top's ``3_place.odb`` and the slice's ``4_cts.odb``
+To see how far it runs, it was given the netlists written from the top's ``3_place.odb`` and the slice's ``4_cts.odb``
 and no parasitics. All four sessions ran (9 min 19 s in all, one core) and the script exited 1:
 
 .. code-block:: text

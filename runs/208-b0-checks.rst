@@ -3,7 +3,7 @@
 
 B0 re-closes each routed A0 level to 10 ps of hold uncertainty and 100 ps of transition, and the specification
 limits what it may touch. Three of its targets are measured by no sign-off check: the change count against 5% of the
-level's instances, the hold-buffer share of cell area, and the frozen power grid, clock trees and macros. We wrote
+level's instances, the hold-buffer share of cell area, and the frozen power grid, clock trees and macros. This run added
 ``checks/eco_targets.tcl`` for them and for the SLVT share, gave ``checks/flat_timing.tcl`` a list of overlay SDC
 files and a slew count, and added B0 targets to the Makefile beside the A0 ones. B0 itself is not built yet, so every
 run below is on the A0 databases, netlists and parasitics of run 112, or on damaged copies of them.
@@ -136,7 +136,7 @@ Flat timing with slews
 Each flat session now reads the files of ``FLAT_OVERLAY`` after ``constraints/csb_top.sdc`` and counts the pins over
 their maximum transition, which is the SDC's or the Liberty's, whichever is tighter. The slew at the pin of least
 slack is printed as the worst slew, the violators are written to ``MODE.CORNER.slew.rpt``, and any violator fails
-the check. Without an overlay the sessions are as before. We reran A0 with ``FLAT_OUT=build/checks/flat_timing_a0_slew
+the check. Without an overlay the sessions are as before. A0 ran again with ``FLAT_OUT=build/checks/flat_timing_a0_slew
 make check-flat-timing`` (19 min 20 s, four sessions one after another, beside other runs):
 
 .. code-block:: text
@@ -154,7 +154,7 @@ SS, ``place16005/A`` at 159.5 ps, so A0's flat timing no longer passes. The pin 
 ``u_slice0``'s ``cmpl_data[4]``, which the slice drives from ``output526`` (BUFx3) through 6.5 fF of its own wire and
 then 15.6 fF of the top's (the nets' totals in the two SS SPEF files, with coupling). The top's sign-off times that
 net against the slice's Liberty view and read its worst pin as ``_11676_/A2`` at 148.2 ps, so the slew that the
-whole net gives is seen only flat. We have not mended it here. B0's 100 ps limit covers the same net.
+whole net gives is seen only flat. It is not mended here. B0's 100 ps limit covers the same net.
 
 A first try of this rerun printed the worst slew 10\ :sup:`12` times too large, because the slew limit and its
 slack come back from OpenSTA in ps while the path slacks come back in seconds. It was stopped after two sessions
