@@ -5,7 +5,7 @@ The plan (*Lyndon-CSB design specification*) was reviewed twice before design wo
 part in it and were given only *Lyndon-CSB implementation specification* and the plan. They worked concrete cases
 through it by reading, and no tool was run. Rows R1 to R11 come from the first review and S1 to S5 from the second. The
 plan and *Lyndon-CSB interface* carry every adopted fix. The last column says what the named tests and runs showed so
-far.
+far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ far.
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - closed: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on both levels' A0 sign-off netlists (runs/201, runs/302) and B0 sign-off netlists (runs/302, runs/304)
+     - closed: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on both levels' A0 and B0 sign-off netlists (runs/201; release run 305: B0 as in run 304 on the same netlists)
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low
@@ -78,7 +78,7 @@ far.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers, which stay within the sign-off skew window.
      - top sign-off timing in ``func``, port items for ``place*``
-     - covered: the top's sign-off of run 112 passes the port items, with port skew 43.5 ps at SS against the 55.6 ps window and the ``place*`` inputs at setup +9.1 ps at worst (``place2_valid``)
+     - covered in A0: the top's sign-off (runs/112, again in release run 305) passes the port items, with port skew 43.5 ps at SS against the 55.6 ps window and the ``place*`` inputs at setup +9.1 ps at worst (``place2_valid``). In B0 the top's sign-off reads port skew 45.1 ps, and the ``place0_data`` inputs miss setup by 16.5 ps (pending row)
    * - R9
      - A0 nets between 100 and 150 ps, one in twenty in a slice, spend B0's 1,300 changes before any hold buffer.
      - high
@@ -98,7 +98,7 @@ far.
      - low
      - A lockup latch at every change of clock tree, and the top's ``ring_clk`` flops at the end of their chain.
      - scan shift simulation through every chain, sign-off hold in ``shift`` at the fast corner
-     - covered: the chains of both levels shift correctly on the final netlists (runs/111), and sign-off hold in ``shift`` at FF is +8.5 ps in the slice (runs/111) and +9.3 ps at the top (runs/112)
+     - covered: the chains of both levels shift correctly on the final netlists of A0 and B0 (release run 305), and sign-off hold in ``shift`` at FF is +8.5 ps in the slice and +9.3 ps at the top in A0, and +5.7 ps and +8.4 ps in B0 with 10 ps of uncertainty (release run 305)
    * - S1
      - After ``rst_n`` alone, with a one-packet message of connection 3 in context 5, the upstream reopens context 5 and
        the old ack (conn 3, ctx 5, pkt 0) completes the new message before its payload is placed.
@@ -120,7 +120,7 @@ far.
      - Budgets count from the mean clock arrival (R8). The north registers must stay in the skew window and meet hold
        at the fast corner, which is open until the top's tree is built.
      - top sign-off timing in ``func``, port items for ``place*``, both corners
-     - covered: the top's sign-off of run 112 reads the ``place*`` inputs at setup +9.1 ps at SS and hold +11.0 ps at FF, and flat timing, whose budgets count from the mean over the slices' registers too, reads their hold at +3.9 ps
+     - covered in A0: the top's sign-off (runs/112, again in release run 305) reads the ``place*`` inputs at setup +9.1 ps at SS and hold +11.0 ps at FF, and flat timing, whose budgets count from the mean over the slices' registers too, reads their hold at +3.9 ps. Open in B0: the ``place0_data`` inputs miss setup by 16.5 ps at SS and the north input ports miss transition (pending rows), while their hold is met at +10.3 ps at FF with 10 ps of uncertainty
    * - S4
      - A0 repaired to 0 to 5 ps of hold slack, with 7,000 scan flops a slice, needs more than the 1,300 changes that B0
        allows.
@@ -128,11 +128,12 @@ far.
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - open: B0 fits the change budget at both levels in all three attempts but is not signed off. The best slice
-       (run 304): 827 changes (3.13%), setup +5.5 ps, hold +5.7 ps at 10 ps, 16 signal pins at up to 101.8 ps, SIGNOFF
-       OPEN. The best top (run 303): 1,000 changes (3.89%), setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps at
-       the north input ports; run 304's top missed setup by 16.5 ps there. Hold buffers stay under 2.1% of cell area,
-       and flat hold across the hierarchy is +4.1 ps (run 304). The misses stand in ``signoff/pending``
+     - open: B0 fits the change budget at both levels in all three attempts but is not signed off. Release run 305
+       rebuilt the third attempt of both levels byte for byte: slice 827 changes (3.13%), setup +5.5 ps, hold +5.7 ps at
+       10 ps, 16 signal pins at up to 101.8 ps; top 1,252 changes (4.87%), setup -16.5 ps, hold +8.4 ps, 50 pins at up
+       to 109.2 ps at the north input ports. The best top (run 303) had 1,000 changes (3.89%), setup +4.3 ps, hold +6.8
+       ps and 31 pins at up to 107.5 ps, against an earlier slice. Hold buffers stay under 2.1% of cell area, and flat
+       hold across the hierarchy is +4.1 ps (run 304). The misses stand in ``signoff/pending``
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.
@@ -141,4 +142,4 @@ far.
        in the top's power settings.
      - ``ir`` item of the top's sign-off run
      - covered: the top's sign-off takes each slice's own workload power (326.5 of 336.7 mW) and reads 0.83% (5.82 mV)
-       against the top's 1.5% share (runs/112), after the slice grid's halo was cut (runs/108; 10.06% in runs/107)
+       against the top's 1.5% share (runs/112, again in release run 305; B0 0.83%), after the slice grid's halo was cut (runs/108; 10.06% in runs/107)

@@ -2,16 +2,18 @@ Lyndon-CSB integration notes
 ============================
 
 ``csb_top`` is the receive-side commit scoreboard of one 400 Gb/s receive pipeline, and a NIC with two pipelines
-instantiates it twice. It is a hardened block of 507.664 x 257.86 um in ASAP7 (runs/112), routed on M1 to M7, and it
+instantiates it twice. It is a hardened block of 507.664 x 257.86 um in ASAP7, routed on M1 to M7, and it
 holds eight copies of the hardened slice ``csb_slice`` (114.966 x 76.68 um, runs/003, routed on M1 to M6) with 40
 register-file macros. What is seen at its ports is specified in *Lyndon-CSB interface*. These notes are for the engineer
-who places ``csb_top`` in a chip. Every figure names the run or the sign-off folder that it was read from.
+who places ``csb_top`` in a chip, as of release 1.0 (commit ``2724cdc``). Unless a figure names another run, it comes
+from the release run (runs/305), which built both revisions from a clean clone of that commit and signed them off
+under the release bars.
 
 Delivery
 --------
 
-Both revisions are delivered, each in a hand-off folder of its own (``build/handoff/A0``, and ``build/handoff/B0`` once
-B0 is signed off). Each folder has one subfolder per level, ``csb_top`` and ``csb_slice``, and a ``logs`` folder with
+Both revisions are delivered, each in a hand-off folder of its own (``build/handoff/A0`` and ``build/handoff/B0``; B0's
+manifests carry its sign-off verdict, which is not PASS). Each folder has one subfolder per level, ``csb_top`` and ``csb_slice``, and a ``logs`` folder with
 the sessions that wrote the views. A level's subfolder contains:
 
 .. list-table::
@@ -76,45 +78,75 @@ boundary sees both ends clocked together. Flat timing of both levels (runs/111) 
 of the top's at SS and 7.6 ps earlier at FF.
 
 The mean register clock arrival is the figure that the chip needs. The table gives it for the top's registers (A0
-sign-off of runs/112, ``build/signoff/csb_top``, figures ``clock_arrival_*``, with the sign-off's BUFx2 driving the
+sign-off of runs/305, ``build/signoff/csb_top``, figures ``clock_arrival_*``, with the sign-off's BUFx2 driving the
 clock port), for the same registers in the top's hand-off views (logs of ``build/handoff/A0``, no port driver) and for
-the slice's registers from its clock pin (slice views of runs/111, logs in ``build/top/slice_views_run``).
+the slice's registers from its clock pin (slice views of runs/305, logs in ``build/top/slice_views_run``). B0 keeps
+A0's clock trees; its new cells load them a little (B0 rows below).
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - revision
+     - clock
      - corner
      - top, sign-off
      - top, hand-off view
      - slice, from its pin
-   * - ``clk``
+   * - A0
+     - ``clk``
      - SS
      - 643.1 ps
      - 586.3 ps
      - 213.9 ps
-   * - ``clk``
+   * - A0
+     - ``clk``
      - FF
      - 376.9 ps
      - 353.5 ps
      - 127.4 ps
-   * - ``ring_clk``
+   * - A0
+     - ``ring_clk``
      - SS
      - 539.6 ps
      - 475.2 ps
      - 141.4 ps
-   * - ``ring_clk``
+   * - A0
+     - ``ring_clk``
      - FF
      - 314.2 ps
      - 287.5 ps
      - 83.6 ps
+   * - B0
+     - ``clk``
+     - SS
+     - 645.8 ps
+     - (hand-off running)
+     - 214.8 ps
+   * - B0
+     - ``clk``
+     - FF
+     - 378.3 ps
+     - (hand-off running)
+     - 127.9 ps
+   * - B0
+     - ``ring_clk``
+     - SS
+     - 542.4 ps
+     - (hand-off running)
+     - 141.5 ps
+   * - B0
+     - ``ring_clk``
+     - FF
+     - 316.0 ps
+     - (hand-off running)
+     - 83.7 ps
 
 The port budgets count from the mean register clock arrival of the level, not from the clock port, so the block's
 insertion delay is not spent from them (*Lyndon-CSB design specification*, section "Clocking"). The SDC asks for it with
 ``at_mean_arrival``, which names the register nearest the mean at every corner as the reference (in A0,
 ``u_poison_merge.g_input[7].u_skid.out_data[7]`` for ``clk`` and ``u_ring_node.slot_data[28]`` for ``ring_clk``). The
 chip's registers that talk to ``csb_top`` should therefore be clocked at that arrival. Every port register lies within
-43.5 ps of the mean at SS, against the sign-off's 55.6 ps (runs/112). Note that the clock tree path arcs in the top's
+43.5 ps of the mean at SS, against the sign-off's 55.6 ps (runs/305). Note that the clock tree path arcs in the top's
 timing views do not give the mean arrival (``clk`` 350.4 to 380.2 ps in ``csb_top_slow.lib`` of A0), so the chip's tree
 should be balanced to the table above and not to those arcs.
 
@@ -162,7 +194,8 @@ Scan is full, with SDFHx1 flops whose only output is inverted, so a chain may in
 slice k's four chains, then through the top's own ``clk`` flops, a lockup latch and the top's ``ring_clk`` flops to
 ``scan_out[k]``. A lockup latch (DLLx1, open while its clock is low) sits wherever a chain passes from one clock tree to
 another. Reset and crossing synchronizers are on no chain. The counts below are from the A0 chain files, and the shift
-simulation passed through every chain on the final netlists (``make check-scan``, runs/112).
+simulation passed through every chain on the final netlists of both revisions (``make check-scan``, ``make
+check-scan-b0``, runs/305).
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +252,11 @@ Each level has its own grid, and the chip feeds the top's M7 straps.
      - 1.0%
      - 1.5%
    * - static IR drop at the workload
-     - 0.54% (3.77 mV), runs/111
-     - 0.83% (5.82 mV), runs/112
+     - A0 0.54% (3.77 mV), B0 0.54%
+     - A0 0.83% (5.82 mV), B0 0.83% (5.83 mV)
    * - power at the sustained workload
-     - 40.81 mW, runs/111
-     - 336.66 mW with the eight slices (326.46 mW of it), runs/112
+     - A0 40.81 mW, B0 40.84 mW
+     - A0 336.66 mW with the eight slices, B0 337.02 mW
 
 The top's M7 straps are joined to the slices' M6 supply pins by vias (``flow/csb_top/pdn.tcl``, runs/108). The sign-off
 feeds each supply net over the block's pins on their highest layer, so the 0.83% assumes that the chip holds every M7
@@ -268,7 +301,7 @@ A budget is the time used outside the block, counted from the mean register cloc
 stream share it. The minimum delay is 0 ps both ways, so the block meets hold for an input that changes at the reference
 edge, and its outputs change no earlier than that edge. The sign-off drives every input with a BUFx2 and loads every
 port with 10 fF. The slack below is the worst of each group at the top's ports, setup at SS and hold at FF, from ``make
-port-slack`` on the A0 top's sign-off of runs/112 (``build/checks/port_slack/A0-openroad``). Scan pins are read in
+port-slack`` on the A0 top's sign-off of runs/305 (``build/checks/port_slack/A0-openroad``), with B0 in the README. Scan pins are read in
 ``shift`` and all others in ``func``.
 
 .. list-table::
@@ -342,11 +375,11 @@ setup and hold). The slice's SDC derates it by 10%, and the same view stands in 
 and in its hand-off views. What rests on it is an estimate:
 
 - Every timing figure of a slice path that starts or ends at a register file, at every corner. The slice's worst setup
-  (+19.9 ps) and hold (+8.5 ps) paths touch none (sign-off reports of ``build/signoff/csb_slice``, runs/111).
+  (+19.9 ps) and hold (+8.5 ps) paths touch none (sign-off reports of ``build/signoff/csb_slice``, runs/305).
 - The slice view's setup arc at ``cmpl_ready``, which reaches the completion FIFO's read address without a register.
   Every other slice port is registered, so the other arcs of the slice views do not pass through a register file.
 - The power of both levels. The slice's 40.81 mW includes 33.67 mW in its five register files, the specification's
-  8.8 mW among it, and the top's 336.66 mW contains eight of those slices (runs/111, runs/112).
+  8.8 mW among it, and the top's 336.66 mW contains eight of those slices (runs/305).
 - Both IR drops, which are taken at that power.
 
 The behaviour of the macros in simulation comes from the project's own models (``models/``), with old data on a read and

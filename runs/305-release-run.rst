@@ -1,0 +1,100 @@
+305 Release 1.0: both revisions of both levels from a clean clone, under the release bars
+=========================================================================================
+
+This is the release run that *Hand-off views, integration notes and release 1.0* asks for. ``make -k -j3 signoff
+SIGNOFF_ARGS=--release`` and then ``make handoff-views`` ran once, from one script, on a clean clone of commit
+``2724cdc`` in ``/work/rel`` beside the main checkout, with ``build/`` a link to an empty folder under
+``/var/cache``. The clone's parent holds the specification's lock, so the sign-off's lock check compared it. The run
+started at 23:19:16 UTC on 2026-12-24. The flow stages ran with their pinned thread counts (slice six, top eight) and
+each sign-off with ``-j`` 6 (slice) or 8 (top).
+
+A first start, at 22:33 UTC on a clean clone of the same commit, passed ``--release --record``. The sign-off refuses
+that pair (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the
+slice's A0 sign-off ended at once with exit 2, the slice's B0 stopped for want of its parasitics, and that start was
+stopped 46 minutes in, with the top's A0 in placement. Nothing of it is used here. The release run's sign-offs
+compare their figures with ``runs/signoff.csv`` as committed in ``2724cdc`` (A0 from run 302, B0 from run 304) and
+record none.
+
+The slice's A0 final database came out identical to run 302's (SHA-256 ``6952209f...``).
+
+Times below are when each stage's stamp or each sign-off's exit file was written (UTC, 2026-12-25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - slice A0, synthesis to final
+     - 23:58 (24th)
+     - final database identical to run 302's
+   * - slice A0 sign-off
+     - 00:34
+     - SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels and faults not applicable)
+   * - top A0, synthesis to final
+     - 00:59
+     - final database identical to run 302's (SHA-256 ``f5d041f2...``)
+   * - slice B0 (four ECO rounds, final, GDS)
+     - 01:21
+     - final database identical to run 304's (SHA-256 ``efa51a77...``)
+   * - top A0 sign-off
+     - 01:55
+     - SIGNOFF PASS, 30 passed (frozen, antenna, rebuilt and faults not applicable)
+   * - slice B0 sign-off
+     - 01:59
+     - SIGNOFF FAIL under the release bars: electrical, its pending row; 29 passed
+   * - slice B0 views, top B0 (four ECO rounds)
+     - 03:32 (GDS 03:38)
+     - final database identical to run 304's (SHA-256 ``928ce02c...``), and so were its three
+       earlier rounds
+   * - ``make checks`` (A0)
+     - 02:56
+     - exit 2: four-state (RTL and both netlists), scan shift (slice 4 chains of 1,329, top 8 chains of 5,815 to
+       5,817 elements) and targets (hold buffers 1.91% and 1.87%, no SLVT) pass; flat timing fails on one pin
+       (below)
+   * - top B0 sign-off
+     - running at this commit
+     - -
+   * - ``make checks-b0``
+     - running at this commit
+     - -
+   * - ``make handoff-views``
+     - running at this commit
+     - -
+
+A0
+--
+
+Both A0 levels signed off under the release bars with the figures recorded in run 302: slice setup +19.9 ps at SS and
+hold +8.5 ps at FF, 40.81 mW, IR 0.54% (3.77 mV), port skew 32.3 ps, 0 pins over 150 ps (worst ``clkbuf_gate_303/A``
+148.1 ps); top setup +9.1 ps and hold +9.3 ps, 336.66 mW, IR 0.83% (5.82 mV), port skew 43.5 ps against 55.6 ps, 0
+pins over 150 ps (worst ``_11676_/A2`` 148.2 ps). DRC 0, LVS pass and 0 router markers at both levels. The release bars'
+record check compared these figures with ``runs/signoff.csv`` and passed.
+
+``make checks`` on the same databases: flat timing (both netlists and sign-off parasitics, OpenSTA) reads setup +5.0
+ps at SS and hold +3.9 ps at FF in ``func`` and ``shift``, and fails on one pin, ``place16005/A`` at 159.5 ps against
+150 ps at SS (the ``flat_timing_a0_slew`` row), as in runs/208 and runs/302.
+
+B0, slice
+---------
+
+The slice's B0 is run 304's third attempt, byte for byte. Its sign-off under the release bars fails only on
+electrical, whose items stand on the pending list: 307 pins over 100 ps at SS, 291 of them clock pins and clock-gate
+outputs of the frozen gated clock nets (worst ``clkbuf_gate_303/A`` 151.8 ps) and 16 signal pins at 100.0 to 101.8 ps.
+Setup +5.5 ps at SS with TNS 0, hold +5.7 ps at FF with 10 ps in both modes, 827 changes (581 added, 158 resized, 88
+moved, 0 removed) of the 1,320 allowed, DRC 0, LVS pass, IR 0.54%, 40.84 mW, port skew 33.0 ps.
+
+The probe behind the ``tool:`` part of that row (``scripts/probes/slew_limit_paths.tcl``) was run again in this session
+with the installed OpenSTA: ``r1/CLK`` (a clock pin) is held to 100.00 ps at 117.47 ps and ``r1/QN`` (a data pin) to
+100.00 ps, with the design limit at 150 ps, ``-data_path 100`` and ``-clock_path 150``. The row stands.
+
+B0, top
+-------
+
+The top's B0 rebuilt run 304's third attempt byte for byte, round by round. The layout picture in the README
+(``doc/images/csb_top_b0.png``) is drawn from this run's top B0 GDS with ``scripts/layout_image.py`` at 640 pixels.
+
+Its release sign-off, ``make checks-b0`` and ``make handoff-views`` were still running when this record was first
+committed; run 304's sign-off of the same database read setup -16.5 ps, hold +8.4 ps, 50 pins over 100 ps at up to
+109.2 ps and 1,252 changes.
+

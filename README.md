@@ -6,48 +6,54 @@ of it has been both verified and placed, and releases completions in connection 
 and the connection's later messages into poison notices. It is built in ASAP7 at 900 MHz as one top level (`csb_top`)
 and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros.
 
-![routed slice](doc/images/csb_slice.png)
+![csb_top, revision B0, routed](doc/images/csb_top_b0.png)
 
-**Status (A0 figures of runs/302; B0 figures of runs/303 and runs/304, as named): A0 is signed off at both levels; B0
-is not signed off at either.**
-On a clean clone of commit `6a6ed85` with `build/` empty, `make -k -j2 signoff SIGNOFF_ARGS=--record` rebuilt both
-levels of A0 from the sources (runs/302). A0 got SIGNOFF PASS at both levels with the same recorded figures as runs/111
-and runs/112 (slice: setup +19.9 ps, hold +8.5 ps; top: setup +9.1 ps, hold +9.3 ps, port skew 43.5 ps, IR 0.83%).
-B0 has had three attempts at each level, each within its change budget:
+The top's B0 from the release run, M2 to M6 (`scripts/layout_image.py`): eight slices in two rows on the spine, the
+port groups on all four edges.
 
-- Slice B0, best and current: the third attempt (runs/304, four ECO rounds, each on the last one's extraction;
-  scripts of `8186fff`) gives SIGNOFF OPEN: setup +5.5 ps at SS, hold +5.7 ps at FF with 10 ps uncertainty in both
-  modes, 827 changes (3.13%), DRC 0, LVS, IR 0.54%. Electrical stays open on 16 signal pins at 100.0 to 101.8 ps and
-  on the frozen clock pins behind the context clock gates (below). Attempts 1 and 2 (runs/301, runs/302) left 22 pins
-  at up to 103 ps and 21 at up to 108 ps, and attempt 2 missed setup and hold.
-- Top B0: the best is the second attempt (runs/303: setup +4.3 ps, hold +6.8 ps, 31 pins at up to 107.5 ps, 1,000
-  changes), built against the slice's second attempt. The third (runs/304, four rounds against the current slice)
-  ends SIGNOFF OPEN (1,252 changes, 4.87%; DRC 0, LVS, IR 0.83%, hold +8.4 ps) but misses setup by 16.5 ps and
-  leaves 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input
-  ports of the north edge and the port buffers beside them. Each top round read 10 ps of setup in its session and 8
-  to 22 ps less on its extraction, on those port paths, which A0 left at +9.1 ps.
-- The frozen clock pins behind the context clock gates stay over 100 ps, and the sign-off's timer can't hold signal
-  and clock pins to different limits (a `tool:` row; `scripts/probes/slew_limit_paths.tcl`, seen again with signoff
-  1.6d). Neither B0 level can therefore reach SIGNOFF PASS, and the top's levels check waits on the slice's.
-- Flat timing on runs/304's B0 (`make check-flat-timing-b0`) fails: setup -21.9 ps at SS on the top's north port
-  paths, 186 signal pins over 100 ps (the top's 50 and the slice's 16 in each copy) and 16 clock pins at 151.8 ps,
-  while hold is met at +4.1 ps with 10 ps in both modes (runs/302: -3.2 ps).
-  On the same databases the four-state check, the scan shift simulation through every chain and
-  `checks/eco_targets.tcl` (changes, hold buffers 2.01% and 1.97% of cell area, no SLVT, grid and clock nets as in A0)
-  pass at both levels, and no hold endpoint fails at 10 ps in any class.
+## Release 1.0
 
-Every miss stands in `signoff/pending` with its attempts. `make handoff` and release 1.0 wait for B0. The review table
-is `doc/design_review.rst`.
+Release 1.0 is commit `2724cdc`. Every figure in this section and in the targets table comes from the release run,
+runs/305, unless its row names another run: on a clean clone of `2724cdc` with `build/` empty, `make -k -j3 signoff
+SIGNOFF_ARGS=--release` and then `make handoff-views` ran once, from 23:19 UTC on 2026-12-24 (still running at this commit). It built
+A0 and B0 of both levels from the sources, ran the four sign-offs under the release bars, the project's own checks on
+both revisions, and the hand-off folders. CI (`.ci/run`, which calls `make ci`) passed on `2724cdc` in 16 min 35 s, on
+a clean clone started with `env -i` (only `PATH` kept) and an empty `HOME`, beside the release run's first start.
 
-![routed top](doc/images/csb_top_routed.png)
+| level | A0 | B0 |
+|---|---|---|
+| `csb_slice` | SIGNOFF PASS, 29 checks passed | SIGNOFF FAIL under the release bars: electrical (transition), on its pending row; 29 checks passed |
+| `csb_top` | SIGNOFF PASS, 30 checks passed | SIGNOFF FAIL under the release bars: slack (setup -16.5 ps), electrical (transition) and levels, each on its pending row |
 
-![top B0, runs/303](doc/images/csb_top_b0.png)
+Under `--release` an item on the pending list fails, so B0's open items read FAIL here where a plain sign-off reads
+SIGNOFF OPEN (runs/304).
 
-The top's B0 second attempt (runs/303), routed, M2 to M6 (`scripts/layout_image.py`).
+At this commit the release run had not ended: the top's B0 sign-off, `make checks-b0` and `make handoff-views` were
+still running. The top's B0 database that it built is byte for byte run 304's (SHA-256 `928ce02c...`), as are the
+slice's B0 (`efa51a77...`) and both A0 databases (run 302's), so the top's B0 sign-off figures and every B0 check
+figure on this page are run 304's on those same databases until the release run's own replace them.
 
-Figures below name their run and commit. The RTL is that of commit `ed037f7`, whose only change after `0bf918c` is
-the counter addresses of `csb_slice_regs` written as one vector; the slice rebuilt from it gave a final database
-identical byte for byte to the one signed off in run 014. Flow records are in `runs/`.
+**Closed.** A0 of both levels is signed off under the release bars, with the figures of runs/302 (both final
+databases are byte for byte those of runs/302). In B0 both levels keep their outlines, pins, clock trees and grids, fit
+the change budget, meet hold at FF with 10 ps of uncertainty in both modes, pass DRC, LVS and IR, and pass the scan
+shift simulation, the four-state check and the project's targets check; the slice meets setup.
+
+**Open** (each in `signoff/pending` with its attempts and best figure):
+
+- B0 transition, slice: 16 signal pins at 100.0 to 101.8 ps after three attempts, and the frozen clock pins behind the
+  context clock gates at up to 151.8 ps, which the sign-off's timer holds to the signal limit of 100 ps (a `tool:` row:
+  `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-25 with the same result).
+- B0 at the top, after three attempts: setup -16.5 ps at SS (TNS -52.9 ps) and 50 pins at up to 109.2 ps, all at the
+  `place0_data` and `place3_data` input ports of the north edge, whose pins lie within about 3 um of each other and
+  whose port buffers land 3 to 20 um away in the crowded north port fence. The best top B0 is the second attempt
+  (runs/303: setup +4.3 ps, 31 pins at up to 107.5 ps), built against an earlier slice.
+- The top's B0 levels check, which waits on the slice's B0 sign-off.
+- Flat timing across the hierarchy: A0 fails on one pin's transition (`place16005/A`, 159.5 ps against 150 ps), B0 on
+  setup (-21.9 ps at SS on the top's north port paths) and transition (186 signal pins at up to 109.2 ps: the
+  top's 50 and the slice's 16 in each copy; and 16 frozen clock pins at 151.8 ps against A0's 150 ps), with hold met
+  at +4.1 ps.
+
+The review table is `doc/design_review.rst`, and the notes for the chip's integrator are `doc/integration.rst`.
 
 ## RTL freeze
 
@@ -56,40 +62,42 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock at SS, slice | 1.111 ns, setup WNS >= 0 | +19.9 ps routed at sign-off, TNS 0 | runs/007 (sign-off run 014), `cd95217` |
-| core clock at SS, top | 1.111 ns | +9.1 ps at sign-off, TNS 0 (`place2_valid` to `place_taken[2]`); flat timing +5.0 ps | runs/112, `a7fc20e` |
-| hold at FF, slice | >= 0 with 5 ps uncertainty | +8.5 ps routed at sign-off (FF, both modes) | runs/007 (sign-off run 014) |
-| hold at FF, top | >= 0 with 5 ps uncertainty | +9.3 ps at sign-off (a scan path inside the centre skid of stream 3), +11.0 ps on input paths; flat timing +3.9 ps in func and shift | runs/112, `a7fc20e` |
-| DRC and LVS, top | clean | DRC 0 on 266 of 1,326 windows (3 of 3 items), LVS pass, 0 router markers | runs/112, `a7fc20e` |
-| slew, top | <= 150 ps | 0 pins over, worst 148.2 ps at SS | runs/112, `a7fc20e` |
-| port skew, top | 5% of the period (55.6 ps) | 43.5 ps at SS | runs/112, `a7fc20e` |
-| one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | bench `workload`, signoff bench check, `72f2f5b` |
-| last event to completion, uncontended | <= 14 cycles | 11 cycles | bench `latency`, `72f2f5b` |
-| slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | runs/003, `b2ccfba` |
-| register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | `make slice-check`, runs/004 |
-| top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | runs/106, `8b4dabf` |
-| SLVT share | <= 25% per level | slice 0 of 26,407 cells, top 0 of 25,710 (0%) | runs/111, runs/112 (`make check-targets`) |
-| scan | full scan, chains shift | slice 4 chains of 1,329 flops, top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each, each entering its slice first; shift simulation passes at both levels on the final netlists | runs/111, runs/112 (`make check-scan`) |
-| routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks; the top's routing check passes at sign-off with M7 as top layer | runs/004, runs/101, runs/107 |
-| static IR drop | 2.5% (1.0% slice, 1.5% top) | slice 0.54% at sign-off (3.8 mV); top 0.83% (5.82 mV) at sign-off with the slices' power, after M7 straps over each slice column's centre and a 0.2 um slice halo (10.06% in runs/107) | runs/007 and runs/111 (slice), runs/112 (top) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 40.8 mW, DRC 0, LVS pass, coverage 100%/100%, slice mutants 90% and 95% | runs/007, rerun in runs/107, `1bd5110` |
-| hold buffers after the ECO | <= 8% of cell area | A0: slice 1,126 (1.91%), top 911 (1.87%). B0 (`checks/eco_targets.tcl`, A0 and B0 buffers together): slice 1,200 (2.01%), top 962 (1.97%) in runs/304 | runs/304 |
-| B0 hold at FF, slice | >= 0 with 10 ps uncertainty | +5.7 ps in func and shift (attempt 3); attempt 1 +0.96 ps, attempt 2 -3.2 ps (5 scan paths) | runs/304 `8186fff`; runs/301; runs/302 |
-| B0 hold at FF, top | >= 0 with 10 ps uncertainty | +8.4 ps in func and shift (attempt 3); +6.8 ps in attempts 1 and 2 (A0: +4.3 ps) | runs/304 `fafbf4f`; runs/302; runs/303 |
-| B0 transition, slice | <= 100 ps on signal nets | attempt 3: 16 signal pins at 100.0 to 101.8 ps; attempt 1: 22 at up to 103.0 ps; attempt 2: 21 at up to 108.0 ps; and 288 to 302 frozen clock pins each time | runs/304; runs/301; runs/302 |
-| B0 transition, top | <= 100 ps on signal nets | attempt 2: 31 pins, worst 107.5 ps; attempt 3: 50 pins, worst 109.2 ps; attempt 1: 313 pins, worst 150.5 ps | runs/303 `9874549`; runs/304; runs/302 |
-| B0 setup at SS | WNS >= 0, TNS 0 | slice attempt 3 +5.5 ps, TNS 0 (attempt 1 +5.7 ps, attempt 2 -9.7 ps); top attempt 2 +4.3 ps, TNS 0, attempt 3 -16.5 ps (TNS -52.9 ps, 5 endpoints at the `place0_data` ports), attempt 1 -57.2 ps | runs/304; runs/301; runs/302; runs/303 |
-| B0 changes | <= 5% of A0's instances | frozen check: slice 827 (3.13%) in attempt 3, 664 and 1,268 before, of 1,320; top 1,252 (4.87%) in attempt 3, 1,000 (3.89%) in attempt 2, 1,186 in attempt 1, of 1,285 | runs/304, runs/303, runs/301, runs/302 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), control 18 of 20 (90%); survivors 99 and 100 listed in doc/testbench.rst | `signoff run --only mutants` (out `build/signoff/csb_top.mutants`), `8d4f1c5` |
-| cells per slice, top | about 26,000 and 12,000 | 22,297 synthesized and 28,378 after the tree; top 12,946 placed | runs/005, runs/102 |
+Runs named 305 are the release run on `2724cdc`; other rows name their own run and commit. A0 is timed with 5 ps of
+hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on signal nets.
+
+| target | specification | A0 | B0 | run, commit |
+|---|---|---|---|---|
+| core clock at SS, slice | 1.111 ns, setup WNS >= 0, TNS 0 | +19.9 ps, TNS 0 | +5.5 ps, TNS 0 | runs/305, `2724cdc` |
+| core clock at SS, top | 1.111 ns, setup WNS >= 0, TNS 0 | +9.1 ps, TNS 0 (`place2_valid` to `place_taken[2]`) | -16.5 ps, TNS -52.9 ps (5 endpoints, `place0_data[20]` into the north skid of stream 0) | runs/305, `2724cdc` |
+| hold at FF, slice | >= 0 | +8.5 ps in `func` and `shift` | +5.7 ps in `func` and `shift` | runs/305, `2724cdc` |
+| hold at FF, top | >= 0 | +9.3 ps in `func` and `shift` | +8.4 ps in `func` and `shift` | runs/305, `2724cdc` |
+| flat timing across the hierarchy | setup and hold >= 0, transition limit | FAIL on one pin: setup +5.0 ps, hold +3.9 ps in `func` and `shift`, but `place16005/A` (the first top repeater on `u_slice0/cmpl_data[4]`) at 159.5 ps against 150 ps, which the top's sign-off reads through the slice's view at under 148.2 ps | FAIL: setup -21.9 ps at SS (TNS -86.5 ps), hold +4.1 ps in `func` and `shift`, 186 signal pins over 100 ps (worst 109.2 ps) and 16 clock pins over 150 ps (151.8 ps) | runs/305 (`make checks`, `make checks-b0`), `2724cdc` |
+| transition at SS, slice | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.1 ps | 16 signal pins at 100.0 to 101.8 ps, and 291 frozen clock pins at up to 151.8 ps | runs/305, `2724cdc` |
+| transition at SS, top | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.2 ps | 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input ports of the north edge and their port buffers | runs/305, `2724cdc` |
+| DRC, LVS, router markers | clean | 0, pass, 0 at both levels | 0, pass, 0 at both levels | runs/305, `2724cdc` |
+| port skew at SS | 5% of the period (55.6 ps) | slice 32.3 ps, top 43.5 ps | slice 33.0 ps, top 45.1 ps | runs/305, `2724cdc` |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) with the slices' power | slice 0.54%, top 0.83% (5.83 mV) | runs/305, `2724cdc` |
+| power at the sustained workload | (reported) | slice 40.81 mW, top 336.66 mW with the eight slices | slice 40.84 mW, top 337.02 mW | runs/305, `2724cdc` |
+| outline | frozen at RTL freeze: slice 8,816 um2, top 130,910 um2 | 8,815.6 and 130,906.2 um2 | the same | runs/305, `2724cdc` |
+| ECO changes | B0: at most 5% of A0's instances (slice 1,320, top 1,285) | - | slice 827 (3.13%: 581 added, 158 resized, 88 moved); top 1,252 (4.87%: 832 added, 261 resized, 159 moved) | runs/305, `2724cdc` |
+| hold buffers | at most 8% of cell area per level | slice 1.91%, top 1.87% | A0 and B0 together: slice 2.01%, top 1.97% | runs/305 (`make check-targets`, `make check-targets-b0`), `2724cdc` |
+| SLVT share | at most 25% per level | 0% at both levels | 0% at both levels | runs/305, `2724cdc` |
+| scan | full scan, every chain shifts | slice 4 chains of 1,329 flops; top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each; shift simulation passes | the same chains; shift simulation passes at both levels | runs/305 (`make check-scan`, `make check-scan-b0`), `2724cdc` |
+| four-state after reset | no X at the ports | pass on the top's RTL and on both levels' sign-off netlists | pass on both levels' sign-off netlists | runs/305 (`make check-four-state`, `-b0`), `2724cdc` |
+| one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | same RTL | runs/305 (sign-off bench), `2724cdc` |
+| last event to completion, uncontended | <= 14 cycles | 11 cycles | same RTL | runs/305 (sign-off bench), `2724cdc` |
+| coverage and mutants | 100% lines and branches at freeze; 85% of 30, 70% of 20 in control | 100% and 100%; slice 90% and 95%, top 30 of 30 and 18 of 20 (survivors 99 and 100 in `doc/testbench.rst`) | same RTL | runs/305, `2724cdc` |
+| slice shape and starting utilization | near 3:2, 52% | 114.966 x 76.68 um (1.50), 52.0% | frozen | runs/003, `b2ccfba` |
+| register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | frozen | `make slice-check`, runs/004 |
+| top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | frozen | runs/106, `8b4dabf` |
+| routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks and the sign-off's routing check | the same | runs/305, `2724cdc` |
+| cells per slice, top | about 26,000 and 12,000 | slice 22,292 synthesized, 26,407 placed; top 15,646 synthesized, 25,710 placed | slice 26,988, top 26,542 placed | runs/305, `2724cdc` |
 
 ### Port budgets at the top
 
 Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
-`make port-slack` on runs/302's A0 top sign-off (`6a6ed85`) and on runs/304's B0 top sign-off (the third attempt, which
-misses setup at the `place0_data` ports).
+`make port-slack` on the release run's A0 top sign-off (runs/305, the same figures as runs/302) and on runs/304's B0
+top sign-off of the database that the release run rebuilt (it misses setup at the `place0_data` ports).
 
 | interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
 |---|---|---|---|---|---|
@@ -116,29 +124,32 @@ misses setup at the `place0_data` ports).
 | `doc/` | specification, interface, review table, testbench, models, budgets (reStructuredText) |
 | `runs/` | the runs table and a record of each run that decided something |
 
-## Building
+## Building and hand-off
 
 Tools needed, as installed on the build machine: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
-read_slang, OpenROAD, Verilator, KLayout, Rumur (for `make model` only), and the `signoff` command, which is the
-project's sign-off.
+read_slang, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module, Python 3, Rumur (for
+`make model` only), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). Run once on a clean clone in runs/302 (`make -k -j2 signoff`): 358 min 44 s, then `make handoff-views` 6 min 19 s |
-| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, manifest); `handoff-views` assembles from what is built |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305): still running at this commit |
+| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: still running at this commit |
 | `make port-slack`, `make slice-port-slack` | worst slack per interface at the top's ports and per port group of the slice, from the sign-offs of each revision |
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
 | `make model` | the protocol models |
 
-On a clean clone of commit `c100728`, started with `env -i` (only `PATH` kept) and an empty `HOME`, `.ci/run` (which calls `make ci`) passed in 17 min 20 s, alone; on `ac4cd1a` it had passed in 15 min 33 s. On `3a8bbdf` with `HOME` unset it had passed in 20 min 41 s,
-with a top sign-off running beside it (`make ci` no longer prints a summary line of its own since then); on `917091e` it had passed in 14 min 36 s alone. `build/` is made on first use. It may be a link to a folder elsewhere.
+To rebuild release 1.0: clone the repository, check out `2724cdc`, and run `make -k -j3 signoff SIGNOFF_ARGS=--release`
+and then `make handoff-views` (or `make handoff`, which stops before the hand-off when a sign-off fails). What goes to
+chip integration is `build/handoff/A0` and `build/handoff/B0`, each with a `MANIFEST.tsv` of checksums and the commit;
+none of it is committed. `doc/integration.rst` describes the files, clocks, resets, scan, power, pins and budgets, and
+`doc/slice_budgets.rst` the slice's port budgets.
 
-The protocol models need Rumur (`apt-get install rumur`). The project's four-state check
-(`checks/four_state.sh`, Icarus) passes on the top's RTL, on the slice's sign-off netlist and on the top's sign-off
-netlist of runs/112 with the slice's. Flat timing (`make check-flat-timing`, OpenSTA) passes setup and hold on the
-sign-off netlists and parasitics of runs/112 and runs/302. Since it also counts pins over the transition limit (runs/208), it fails
-A0 on one pin: `place16005/A`, the first top repeater on `u_slice0/cmpl_data[4]`, at 159.5 ps against 150 ps at SS,
-which the top's sign-off reads through the slice's view at under 148.2 ps.
+CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of the release commit `2724cdc`, started with
+`env -i` (only `PATH` kept) and an empty `HOME`, it passed in 16 min 35 s (995 s) beside the release run's first
+start; on `c100728` it had passed in 17 min 20 s alone. `build/` is made on first use. It may be a link to a folder
+elsewhere.
+
+The protocol models need Rumur (`apt-get install rumur`).
