@@ -123,9 +123,10 @@ Measured slack
 --------------
 
 The slice's own sign-off times each port against its budget, with the top's share as the port delay. The figures below
-are the worst slack of each port group at the A0 slice sign-off (run 111, and the same in run 302,
-``build/signoff/csb_slice``), setup at SS and hold at FF with 5 ps of hold uncertainty. The B0 column gives setup and
-hold of the B0 slice's sign-off (run 304, ``build/signoff/csb_slice_b0``), with 10 ps of hold uncertainty. Both columns
+are the worst slack of each port group at the A0 slice sign-off of release 1.0 (release run 305, the same as runs 111
+and 302, ``build/signoff/csb_slice``), setup at SS and hold at FF with 5 ps of hold uncertainty. The B0 column gives
+setup and hold of the B0 slice's sign-off in the same run (the database of run 304, ``build/signoff/csb_slice_b0``),
+with 10 ps of hold uncertainty. Both columns
 come from ``make slice-port-slack`` (``scripts/slice_port_slack.tcl``), which reads ``scan_out`` in ``shift`` 0.4 ps under
 the sign-off, since it holds each clock gate's SE at 0 where the sign-off uses a Liberty copy of its own.
 
@@ -201,20 +202,21 @@ the sign-off, since it holds each clock gate's SE at 0 where the sign-off uses a
    * - ``scan_out``
      - +105.1 ps
      - +594.9 ps
-     - +750.0 ps
+     - +749.6 ps
      - +5,039.4 ps
-     - ``func`` +106.5 / +589.9 ps, ``shift`` +751.4 / +5,034.4 ps
+     - ``func`` +106.5 / +589.9 ps, ``shift`` +751.0 / +5,034.4 ps
 
 The tightest input is ``cmpl_ready`` into ``u_cmpl_fifo.out_record[0]``, as expected from the unregistered readys. The
 tightest hold is on the placement inputs (``place_data[4]`` into ``place_pkt_q[3]``, +13.5 ps), and ``scan_in``
 follows at +15.9 ps. These are the slice's input paths that B0's extra 5 ps of hold uncertainty comes closest to, and B0 took exactly 5 ps
 from each: +8.6 ps and +10.5 ps.
-Note that ``scan_out`` in ``shift`` leaves only 750 ps of setup against its 4 ns budget. The lockup latch at each chain
+Note that ``scan_out`` in ``shift`` leaves only about 750 ps of setup against its 4 ns budget. The lockup latch at each chain
 end opens while ``clk`` is low, so its data leaves half a period late.
 
 The top's sign-off times the same paths whole, from the top's register through the slice's timing view to the slice's
 register, so its slack belongs to the full cycle rather than to either share. ``scripts/port_slack.tcl`` (``make
-port-slack``, run in OpenROAD on the A0 top's sign-off of run 112, ``build/signoff/csb_top``) gives the worst of each
+port-slack``, run in OpenROAD on the A0 top's sign-off of release run 305, the same as run 112's,
+``build/signoff/csb_top``) gives the worst of each
 group over all eight slices. Setup is at SS and hold at FF, in ``func`` except for the scan pins, which are read in
 ``shift``.
 
