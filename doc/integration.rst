@@ -435,8 +435,10 @@ configurations with the same limits and a frozen table.
 For the chip, B0 keeps A0's outline, pins, supply pins and scan chains, to which its sign-off's frozen check and
 ``checks/eco_targets.tcl`` hold it. Its netlists, parasitics, timing views and constraints are new, and its top is built
 and signed off against the B0 slice views, so the files of one revision must not be mixed with the other's. B0's figures
-are in the README. B0 is not signed off: the slice ends SIGNOFF OPEN on transition, and the top misses transition at the
-``place0_data`` and ``place3_data`` input ports of the north edge (runs/303, runs/304). Integration should treat the
+are in the README. B0 is not signed off. Under the release bars (release run 305) the slice fails on transition alone,
+and the top on setup (-16.5 ps at the ``place0_data`` inputs), on transition at the ``place0_data`` and ``place3_data``
+input ports of the north edge, and on its levels check, which waits for the slice; each stands in the pending list
+with its attempts (runs/301 to 304). Integration should treat the
 north placement-ack inputs as the block's tightest boundary in either revision.
 
 Note that the top's sign-off reads the slices through their timing views, and those views read hold better than flat

@@ -218,7 +218,8 @@ register, so its slack belongs to the full cycle rather than to either share. ``
 port-slack``, run in OpenROAD on the A0 top's sign-off of release run 305, the same as run 112's,
 ``build/signoff/csb_top``) gives the worst of each
 group over all eight slices. Setup is at SS and hold at FF, in ``func`` except for the scan pins, which are read in
-``shift``.
+``shift``. The B0 column is the same script on the B0 top's sign-off of release run 305 (the database of run 304),
+with 10 ps of hold uncertainty and the slice's B0 views.
 
 .. list-table::
    :header-rows: 1
@@ -227,52 +228,52 @@ group over all eight slices. Setup is at SS and hold at FF, in ``func`` except f
      - A0 setup
      - A0 hold
      - worst path (setup)
-     - B0
+     - B0 setup / hold
    * - ``verify_valid``, ``verify_data``
      - +295.9 ps
      - +53.0 ps
      - inbound spine register to ``u_slice3``
-     - not yet run
+     - +310.5 / +48.3 ps
    * - ``place_valid``, ``place_data``
      - +388.3 ps
      - +57.5 ps
      - arbiter register to ``u_slice4``
-     - not yet run
+     - +400.8 / +51.7 ps
    * - ``open_valid``, ``open_data``
      - +199.8 ps
      - +44.3 ps
      - ``u_open_stage`` to ``u_slice7``
-     - not yet run
+     - +202.1 / +39.2 ps
    * - ``cmpl_ready``, ``poison_ready``
      - +103.7 ps
      - +102.8 ps
      - outbound stage's ready flop to ``u_slice0``
-     - not yet run
+     - +60.5 / +99.2 ps
    * - ``verify_ready``, ``place_ready``, ``open_ready``
      - +242.4 ps
      - +91.0 ps
      - ``u_slice7`` to ``u_ingress.slice_up[7]``
-     - not yet run
+     - +240.8 / +85.8 ps
    * - ``cmpl_valid``, ``cmpl_data``
      - +194.3 ps
      - +56.5 ps
      - ``u_slice0`` to the outbound stage's ready flop
-     - not yet run
+     - +207.2 / +51.6 ps
    * - ``poison_valid``, ``poison_data``
      - +341.0 ps
      - +34.3 ps
      - ``u_slice4`` to the outbound stage's ready flop
-     - not yet run
+     - +335.2 / +29.5 ps
    * - ring pins, in and out
      - +5,181.8 ps
      - +119.6 ps
      - ``u_slice7`` to the ``ring_out_valid`` port
-     - not yet run
+     - +5,179.1 / +117.1 ps (in +8,440.3 ps)
    * - ``scan_in``, ``scan_out`` (``shift``)
      - +4,545.3 ps
      - +139.5 ps
      - ``u_slice2`` chain 0 to its chain 1
-     - not yet run
+     - +4,557.6 / +131.9 ps
 
 Ports without a clock
 ---------------------

@@ -53,8 +53,8 @@ Times below are when each stage's stamp or each sign-off's exit file was written
        5,817 elements) and targets (hold buffers 1.91% and 1.87%, no SLVT) pass; flat timing fails on one pin
        (below)
    * - top B0 sign-off
-     - running at this commit
-     - -
+     - 04:34
+     - SIGNOFF FAIL under the release bars: slack, electrical, levels (pending rows); 28 passed
    * - ``make checks-b0``
      - running at this commit
      - -
@@ -94,7 +94,15 @@ B0, top
 The top's B0 rebuilt run 304's third attempt byte for byte, round by round. The layout picture in the README
 (``doc/images/csb_top_b0.png``) is drawn from this run's top B0 GDS with ``scripts/layout_image.py`` at 640 pixels.
 
-Its release sign-off, ``make checks-b0`` and ``make handoff-views`` were still running when this record was first
-committed; run 304's sign-off of the same database read setup -16.5 ps, hold +8.4 ps, 50 pins over 100 ps at up to
-109.2 ps and 1,252 changes.
+Its sign-off under the release bars ended at 04:34 with SIGNOFF FAIL, 28 passed, and failed on slack, electrical and
+levels, each on its pending row, with run 304's figures: setup -16.5 ps at SS (``place0_data[20]`` into
+``u_place_steer.g_stream[0].u_north_skid``, 5 of 8,934 endpoints, TNS -52.9 ps), hold +8.4 ps at FF with 10 ps in
+both modes, 50 pins over 100 ps at SS (worst ``b0_fourth_last_port_723639/A`` and ``place0_data[12]`` at 109.2 ps),
+1,252 changes (832 added, 261 resized, 159 moved, 0 removed; 4.87% of 25,710, against 1,285), DRC 0, LVS pass, 0
+router markers, IR 0.83% (5.83 mV), 337.02 mW, port skew 45.1 ps. The levels item reads the slice's B0 report, which
+says FAIL. The sign-off took 56 minutes (03:38 to 04:34), of which its coverage and gate-level simulation items were
+the longest (1,837 s and 1,929 s).
+
+``make port-slack`` on the release run's sign-off folders (after the run's sign-offs, in the clone) gives the tables of
+the README and of *Slice port budgets*; A0's are run 302's and B0's run 304's, figure for figure.
 

@@ -259,10 +259,10 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - both
      - Release 1.0: both revisions from a clean clone of ``2724cdc`` (``make -k -j3 signoff SIGNOFF_ARGS=--release``);
        every final database identical to runs/302 (A0) and runs/304 (B0). A0 SIGNOFF PASS at both levels under the
-       release bars; slice B0 SIGNOFF FAIL on electrical (pending row); top B0 database identical to runs/304's (its sign-off was still running at this commit)
-     - A0 slice +19.9 ps, top +9.1 ps; B0 slice +5.5 ps, top -16.5 ps in runs/304 (its sign-off was still running at this commit)
-     - A0 0; B0 slice 0, top -52.9 ps in runs/304
-     - A0 slice +8.5 ps, top +9.3 ps (5 ps); B0 slice +5.7 ps, top +8.4 ps in runs/304 (10 ps)
+       release bars; slice B0 SIGNOFF FAIL on electrical (pending row); top B0 SIGNOFF FAIL on slack, electrical and levels (pending rows), database identical to runs/304's
+     - A0 slice +19.9 ps, top +9.1 ps; B0 slice +5.5 ps, top -16.5 ps
+     - A0 0; B0 slice 0, top -52.9 ps (5 endpoints)
+     - A0 slice +8.5 ps, top +9.3 ps (5 ps); B0 slice +5.7 ps, top +8.4 ps (10 ps)
      - -
      - 0 (3 of 3 items) at all four
-     - B0: slice 827 changes (3.13%), top 1,252 (4.87%) in runs/304
+     - B0: slice 827 changes (3.13%), top 1,252 (4.87%)

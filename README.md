@@ -23,15 +23,13 @@ a clean clone started with `env -i` (only `PATH` kept) and an empty `HOME`, besi
 | level | A0 | B0 |
 |---|---|---|
 | `csb_slice` | SIGNOFF PASS, 29 checks passed | SIGNOFF FAIL under the release bars: electrical (transition), on its pending row; 29 checks passed |
-| `csb_top` | SIGNOFF PASS, 30 checks passed | SIGNOFF FAIL under the release bars: slack (setup -16.5 ps), electrical (transition) and levels, each on its pending row |
+| `csb_top` | SIGNOFF PASS, 30 checks passed | SIGNOFF FAIL under the release bars: slack (setup -16.5 ps), electrical (transition) and levels, each on its pending row; 28 checks passed |
 
 Under `--release` an item on the pending list fails, so B0's open items read FAIL here where a plain sign-off reads
 SIGNOFF OPEN (runs/304).
 
-At this commit the release run had not ended: the top's B0 sign-off, `make checks-b0` and `make handoff-views` were
-still running. The top's B0 database that it built is byte for byte run 304's (SHA-256 `928ce02c...`), as are the
-slice's B0 (`efa51a77...`) and both A0 databases (run 302's), so the top's B0 sign-off figures and every B0 check
-figure on this page are run 304's on those same databases until the release run's own replace them.
+Every final database of the release run is byte for byte that of an earlier run: A0's of runs/302 and B0's of
+runs/304 (slice `efa51a77...`, top `928ce02c...`), so its sign-off figures equal those runs' records.
 
 **Closed.** A0 of both levels is signed off under the release bars, with the figures of runs/302 (both final
 databases are byte for byte those of runs/302). In B0 both levels keep their outlines, pins, clock trees and grids, fit
@@ -96,8 +94,8 @@ hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on sign
 ### Port budgets at the top
 
 Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
-`make port-slack` on the release run's A0 top sign-off (runs/305, the same figures as runs/302) and on runs/304's B0
-top sign-off of the database that the release run rebuilt (it misses setup at the `place0_data` ports).
+`make port-slack` on the release run's A0 and B0 top sign-offs (runs/305; the same figures as runs/302 and runs/304). B0 misses setup
+at the `place0_data` ports.
 
 | interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
 |---|---|---|---|---|---|
