@@ -120,25 +120,25 @@ A0's clock trees; its new cells load them a little (B0 rows below).
      - ``clk``
      - SS
      - 645.8 ps
-     - (hand-off running)
+     - 588.9 ps
      - 214.8 ps
    * - B0
      - ``clk``
      - FF
      - 378.3 ps
-     - (hand-off running)
+     - 354.9 ps
      - 127.9 ps
    * - B0
      - ``ring_clk``
      - SS
      - 542.4 ps
-     - (hand-off running)
+     - 478.1 ps
      - 141.5 ps
    * - B0
      - ``ring_clk``
      - FF
      - 316.0 ps
-     - (hand-off running)
+     - 289.3 ps
      - 83.7 ps
 
 The port budgets count from the mean register clock arrival of the level, not from the clock port, so the block's

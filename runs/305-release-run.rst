@@ -56,11 +56,11 @@ Times below are when each stage's stamp or each sign-off's exit file was written
      - 04:34
      - SIGNOFF FAIL under the release bars: slack, electrical, levels (pending rows); 28 passed
    * - ``make checks-b0``
-     - running at this commit
-     - -
+     - 05:31
+     - exit 2: four-state (both B0 netlists), scan shift (slice 4 chains, top 8 chains) and\n       ``checks/eco_targets.tcl`` pass at both levels; flat timing fails (below)
    * - ``make handoff-views``
-     - running at this commit
-     - -
+     - 05:37
+     - exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests\n       carry the FAIL verdicts)
 
 A0
 --
@@ -103,6 +103,15 @@ router markers, IR 0.83% (5.83 mV), 337.02 mW, port skew 45.1 ps. The levels ite
 says FAIL. The sign-off took 56 minutes (03:38 to 04:34), of which its coverage and gate-level simulation items were
 the longest (1,837 s and 1,929 s).
 
+``make checks-b0`` on the same databases: ``checks/eco_targets.tcl`` passes at both levels (slice 739 changes, 2.80%,
+hold buffers 2.01% of cell area; top 1,093 changes, 4.25%, hold buffers 1.97%; no SLVT; grid, clock nets and macros as
+in A0; it counts no moved cell, where the frozen check counts the legalizer's moves), the four-state check and the
+scan shift simulation pass on both levels, and flat timing fails as in run 304: setup -21.9 ps at SS in ``func`` (TNS
+-86.5 ps), hold +4.1 ps at FF in both modes, 186 signal pins over 100 ps (worst 109.2 ps) and 16 clock pins over A0's
+150 ps (151.8 ps).
+
 ``make port-slack`` on the release run's sign-off folders (after the run's sign-offs, in the clone) gives the tables of
 the README and of *Slice port budgets*; A0's are run 302's and B0's run 304's, figure for figure.
 
+``make signoff`` ended at 05:31 UTC after 372 min 1 s and exited 2, and ``make handoff-views`` took
+6 min 17 s; the whole run took 378 min 18 s.

@@ -15,7 +15,7 @@ port groups on all four edges.
 
 Release 1.0 is commit `2724cdc`. Every figure in this section and in the targets table comes from the release run,
 runs/305, unless its row names another run: on a clean clone of `2724cdc` with `build/` empty, `make -k -j3 signoff
-SIGNOFF_ARGS=--release` and then `make handoff-views` ran once, from 23:19 UTC on 2026-12-24 (still running at this commit). It built
+SIGNOFF_ARGS=--release` and then `make handoff-views` ran once, from 23:19 UTC on 2026-12-24 to 05:37 UTC on 2026-12-25 (378 min 18 s). It built
 A0 and B0 of both levels from the sources, ran the four sign-offs under the release bars, the project's own checks on
 both revisions, and the hand-off folders. CI (`.ci/run`, which calls `make ci`) passed on `2724cdc` in 16 min 35 s, on
 a clean clone started with `env -i` (only `PATH` kept) and an empty `HOME`, beside the release run's first start.
@@ -40,7 +40,7 @@ shift simulation, the four-state check and the project's targets check; the slic
 
 - B0 transition, slice: 16 signal pins at 100.0 to 101.8 ps after three attempts, and the frozen clock pins behind the
   context clock gates at up to 151.8 ps, which the sign-off's timer holds to the signal limit of 100 ps (a `tool:` row:
-  `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-25 with the same result).
+  `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-24 with the same result).
 - B0 at the top, after three attempts: setup -16.5 ps at SS (TNS -52.9 ps) and 50 pins at up to 109.2 ps, all at the
   `place0_data` and `place3_data` input ports of the north edge, whose pins lie within about 3 um of each other and
   whose port buffers land 3 to 20 um away in the crowded north port fence. The best top B0 is the second attempt
@@ -133,8 +133,8 @@ read_slang, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with i
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305): still running at this commit |
-| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: still running at this commit |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305, `make -k -j3 signoff SIGNOFF_ARGS=--release`): 372 min 1 s, X |
+| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: 6 min 17 s, exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests\n       carry the FAIL verdicts) |
 | `make port-slack`, `make slice-port-slack` | worst slack per interface at the top's ports and per port group of the slice, from the sign-offs of each revision |
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
 | `make model` | the protocol models |
