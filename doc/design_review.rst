@@ -66,7 +66,7 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - medium
      - Every clock-gate enable includes the synchronous reset.
      - sign-off gate-level runs from random and all-ones starts, four-state simulation after reset
-     - closed: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on both levels' A0 and B0 sign-off netlists (runs/201; release run 305: B0 as in run 304 on the same netlists)
+     - closed: gatesim passes from every start once the bench drops the resets after time 0 (runs/007); the four-state check passes on the RTL of both levels and on both levels' A0 and B0 sign-off netlists (runs/201, and release run 305 for both revisions' netlists)
    * - R7
      - A poisoned message waits at the poison merge while a later completion of its connection leaves first.
      - low
@@ -133,7 +133,7 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
        10 ps, 16 signal pins at up to 101.8 ps; top 1,252 changes (4.87%), setup -16.5 ps, hold +8.4 ps, 50 pins at up
        to 109.2 ps at the north input ports. The best top (run 303) had 1,000 changes (3.89%), setup +4.3 ps, hold +6.8
        ps and 31 pins at up to 107.5 ps, against an earlier slice. Hold buffers stay under 2.1% of cell area, and flat
-       hold across the hierarchy is +4.1 ps (run 304). The misses stand in ``signoff/pending``
+       hold across the hierarchy is +4.1 ps (release run 305, as in run 304). The misses stand in ``signoff/pending``
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.

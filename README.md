@@ -31,8 +31,7 @@ SIGNOFF OPEN (runs/304).
 Every final database of the release run is byte for byte that of an earlier run: A0's of runs/302 and B0's of
 runs/304 (slice `efa51a77...`, top `928ce02c...`), so its sign-off figures equal those runs' records.
 
-**Closed.** A0 of both levels is signed off under the release bars, with the figures of runs/302 (both final
-databases are byte for byte those of runs/302). In B0 both levels keep their outlines, pins, clock trees and grids, fit
+**Closed.** A0 of both levels is signed off under the release bars, with the figures of runs/302. In B0 both levels keep their outlines, pins, clock trees and grids, fit
 the change budget, meet hold at FF with 10 ps of uncertainty in both modes, pass DRC, LVS and IR, and pass the scan
 shift simulation, the four-state check and the project's targets check; the slice meets setup.
 
