@@ -146,7 +146,7 @@ none of it is committed. `doc/integration.rst` describes the files, clocks, rese
 
 CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of the release commit `2724cdc`, started with
 `env -i` (only `PATH` kept) and an empty `HOME`, it passed in 16 min 35 s (995 s) beside the release run's first
-start; on `c100728` it had passed in 17 min 20 s alone. `build/` is made on first use. It may be a link to a folder
+start, and on `ba01685` (documents only after `2724cdc`) in 16 min 35 s alone; on `c100728` it had passed in 17 min 20 s. `build/` is made on first use. It may be a link to a folder
 elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`).
