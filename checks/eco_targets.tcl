@@ -141,6 +141,7 @@ set added 0
 set removed 0
 set resized 0
 set vt_swaps 0
+set resized_moved 0
 set moved 0
 dict for {name record} $start_cells {
     if {![dict exists $final_cells $name]} {
@@ -153,6 +154,9 @@ dict for {name record} $start_cells {
         incr resized
         if {[regsub {_(R|L|SL)$} $master {}] eq [regsub {_(R|L|SL)$} $final_master {}]} {
             incr vt_swaps
+        }
+        if {$x != $final_x || $y != $final_y || $orient ne $final_orient} {
+            incr resized_moved
         }
     } elseif {$x != $final_x || $y != $final_y || $orient ne $final_orient} {
         incr moved
@@ -172,6 +176,8 @@ if {$verdict ne "ok"} {
 puts [format "eco_targets: %-4s changes %d of %d A0 cells, %.2f%% (limit 5%%, %d cells)" \
     $verdict $changes $count [expr {100.0 * $changes / $count}] $allowance]
 puts "eco_targets:      added $added, removed $removed, resized $resized ($vt_swaps of them Vt swaps), moved $moved"
+# The sign-off's frozen check counts a resized cell that also moved twice.
+puts "eco_targets:      distinct changed cells $changes; $resized_moved resized cells also moved, [expr {$changes + $resized_moved}] counted as the sign-off counts"
 
 # hold buffers and SLVT cells of B0
 set cell_area 0.0

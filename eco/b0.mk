@@ -18,47 +18,102 @@ B0 = $(ORFS) FLOW_VARIANT=b0 $(B0_SLICE)
 
 .PHONY: do-b0 do-b0-views
 
-# Four rounds. The first starts from A0's final database and sign-off
+# Routed rounds. The first starts from A0's final database and sign-off
 # parasitics, each later one from the round before and its own extraction.
 # Repair times the nets that it changes on placement estimates, which read
 # setup 17 to 28 ps better and transition up to 8% lower than their
 # extraction (runs/301 to 303), so each round mends what the last one's
-# extraction shows. The fourth repairs setup to a 15 ps margin (ECO_LAST, see
-# each level's script). B0_RESUME=N starts at round N from the databases and
-# extractions of the rounds before it, which must be there; every database
-# from round N on is removed first, so that a stale one is never taken for a
-# new one.
+# extraction shows. The slice runs four rounds, the fourth repairing setup to
+# a 15 ps margin (ECO_LAST, see its script). The top runs two, whose count of
+# changes leaves room in the 5% budget where four left 33 of 1,285 (runs/304),
+# and then its port round (eco/csb_top_b0_ports.tcl).
+ifeq ($(LEVEL),csb_top)
+ROUNDS = csb_top_b0 csb_top_b0 csb_top_b0_ports
+PREFIXES = b0_ b0_second_ b0_ports_
+LAST_ROUND = 0
+HOLD_FLOOR = 8
+SETUP_TARGET = 8
+else
+ROUNDS = csb_slice_b0 csb_slice_b0 csb_slice_b0 csb_slice_b0
+PREFIXES = b0_ b0_second_ b0_third_ b0_fourth_
+LAST_ROUND = 1
+HOLD_FLOOR = 6
+SETUP_TARGET = 3
+endif
+COUNT = $(words $(ROUNDS))
+
+# Then the closing round (eco/b0_closing.tcl), which swaps Vt only and is timed
+# on the sign-off's own extraction of the routed level. B0_RESUME=N starts at
+# routed round N from the databases and extractions of the rounds before it,
+# which must be there, and B0_RESUME=closing at the closing round; every later
+# database is removed first, so that a stale one is never taken for a new one.
 A0_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)/parasitics
-ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)" RUN_SCRIPT=$(CURDIR)/eco/$(LEVEL)_b0.tcl
+ROUTED_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)_b0.routed
+CLOSED_SIGNOFF = $(CURDIR)/build/signoff/$(LEVEL)_b0.closed
+ECO_RUN = $(B0) run ECO_OVERLAY="$(B0_OVERLAY)"
 ECO_EXTRACT = $(B0) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl
+B0_SLVT = $(B0) ASAP7_USE_VT="RVT LVT SLVT"
 B0_RESUME ?= 1
+SIGNOFF_EXTRACT = signoff run $(CURDIR)/signoff/$(LEVEL)_b0.toml --only parasitics -j 2 --out
 do-b0:
 	mkdir -p $(B0_RESULTS)
 	cp $(A0_RESULTS)/scan_chains.txt $(B0_RESULTS)/
-	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.* $(B0_RESULTS)/6_b0_closing.*
 	set -e; \
-	start=$(A0_RESULTS)/6_final.odb; slow=$(A0_SIGNOFF)/SS.spef; fast=$(A0_SIGNOFF)/FF.spef; \
-	for round in 1 2 3 4; do \
-		name=6_b0_round$$round; \
-		out=$$([ $$round = 4 ] && echo 6_1_fill || echo $$name); \
-		prefix=$$(echo b0_ b0_second_ b0_third_ b0_fourth_ | cut -d' ' -f$$round); \
-		if [ $$round -ge $(B0_RESUME) ]; then \
-			rm -f $(B0_RESULTS)/$$name.*; \
-			$(ECO_RUN) RUN_LOG_NAME_STEM=$$name ECO_START=$$start ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast \
-				ECO_PREFIX=$$prefix ECO_OUT=$$out ECO_LAST=$$([ $$round = 4 ] && echo 1 || echo 0); \
-		fi; \
-		test -f $(B0_RESULTS)/$$out.odb; \
-		[ $$round = 4 ] && break; \
-		if [ $$round -ge $(B0_RESUME) ]; then \
-			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract$$round EXTRACT_NAME=$$name; \
-		fi; \
-		test -f $(B0_RESULTS)/$$name.spef; \
-		start=$(B0_RESULTS)/$$name.odb; slow=$(B0_RESULTS)/$$name.spef; fast=$$slow; \
-	done
+	if [ "$(B0_RESUME)" != closing ]; then \
+		rm -f $(B0_RESULTS)/6_b0_routed.*; \
+		start=$(A0_RESULTS)/6_final.odb; slow=$(A0_SIGNOFF)/SS.spef; fast=$(A0_SIGNOFF)/FF.spef; \
+		for round in $$(seq 1 $(COUNT)); do \
+			name=6_b0_round$$round; \
+			script=$$(echo $(ROUNDS) | cut -d' ' -f$$round); \
+			prefix=$$(echo $(PREFIXES) | cut -d' ' -f$$round); \
+			last=$$([ $$round = $(COUNT) ] && echo $(LAST_ROUND) || echo 0); \
+			if [ $$round -ge $(B0_RESUME) ]; then \
+				rm -f $(B0_RESULTS)/$$name.*; \
+				$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/$$script.tcl RUN_LOG_NAME_STEM=$$name ECO_START=$$start \
+					ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast ECO_PREFIX=$$prefix ECO_OUT=$$name ECO_LAST=$$last; \
+			fi; \
+			test -f $(B0_RESULTS)/$$name.odb; \
+			start=$(B0_RESULTS)/$$name.odb; \
+			[ $$round = $(COUNT) ] && break; \
+			if [ $$round -ge $(B0_RESUME) ]; then \
+				$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_b0_extract$$round EXTRACT_NAME=$$name; \
+			fi; \
+			test -f $(B0_RESULTS)/$$name.spef; \
+			slow=$(B0_RESULTS)/$$name.spef; fast=$$slow; \
+		done; \
+		cp $$start $(B0_RESULTS)/6_1_fill.odb; \
+		cp $${start%.odb}.sdc $(B0_RESULTS)/6_1_fill.sdc; \
+		cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/5_route.sdc; \
+		$(B0) do-6_final.sdc do-6_report; \
+		cp $(B0_RESULTS)/6_final.odb $(B0_RESULTS)/6_b0_routed.odb; \
+		cp $(B0_RESULTS)/6_final.sdc $(B0_RESULTS)/6_b0_routed.sdc; \
+		rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*; \
+	fi
+	test -f $(B0_RESULTS)/6_b0_routed.odb
+	cp $(B0_RESULTS)/6_b0_routed.odb $(B0_RESULTS)/6_final.odb
+	rm -rf $(ROUTED_SIGNOFF)
+	$(SIGNOFF_EXTRACT) $(ROUTED_SIGNOFF)
+	test -f $(ROUTED_SIGNOFF)/parasitics/SS.spef
+	test -f $(ROUTED_SIGNOFF)/parasitics/FF.spef
+	rm -f $(B0_RESULTS)/6_final.odb
+	$(B0_SLVT) run ECO_OVERLAY="$(B0_OVERLAY)" RUN_SCRIPT=$(CURDIR)/eco/b0_closing.tcl RUN_LOG_NAME_STEM=6_b0_closing \
+		ECO_START=$(B0_RESULTS)/6_b0_routed.odb ECO_SPEF_SLOW=$(ROUTED_SIGNOFF)/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(ROUTED_SIGNOFF)/parasitics/FF.spef ECO_OUT=6_b0_closing \
+		ECO_SLEW_TARGET=99 ECO_SETUP_TARGET=$(SETUP_TARGET) ECO_HOLD_FLOOR=$(HOLD_FLOOR)
+	test -f $(B0_RESULTS)/6_b0_closing.odb
+	cp $(B0_RESULTS)/6_b0_closing.odb $(B0_RESULTS)/6_1_fill.odb
+	cp $(B0_RESULTS)/6_b0_closing.sdc $(B0_RESULTS)/6_1_fill.sdc
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/5_route.sdc
-	$(B0) do-6_final.sdc do-6_report do-gds
+	$(B0_SLVT) do-6_final.sdc do-6_report do-gds
 	test -f $(B0_RESULTS)/6_final.odb
 	test -f $(B0_RESULTS)/6_final.gds
+	rm -rf $(CLOSED_SIGNOFF)
+	$(SIGNOFF_EXTRACT) $(CLOSED_SIGNOFF)
+	$(B0_SLVT) run ECO_OVERLAY="$(B0_OVERLAY)" RUN_SCRIPT=$(CURDIR)/eco/b0_closing_check.tcl RUN_LOG_NAME_STEM=6_b0_closing_check \
+		ECO_START=$(B0_RESULTS)/6_b0_routed.odb ECO_FINAL=$(B0_RESULTS)/6_final.odb \
+		ECO_SPEF_ROUTED=$(ROUTED_SIGNOFF)/parasitics/SS.spef ECO_SPEF_SLOW=$(CLOSED_SIGNOFF)/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(CLOSED_SIGNOFF)/parasitics/FF.spef
 
 # the slice's B0 views for the top, one session a corner
 do-b0-views:

@@ -259,3 +259,32 @@ proc eco_detailed_route {block report} {
     }
     error "b0: detailed routing stopped five times at pins without access points"
 }
+
+# signal and clock net name -> its wire, for a round that must reroute nothing
+proc eco_wires {block} {
+    set wires [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        set route {}
+        if {$wire ne "NULL"} {
+            for {set i 0} {$i < [$wire length]} {incr i} {
+                lappend route [$wire getOpcode $i] [$wire getData $i]
+            }
+        }
+        dict set wires [$net getName] $route
+    }
+    return $wires
+}
+
+proc eco_wires_changed {block wires} {
+    set changed {}
+    dict for {name now} [eco_wires $block] {
+        if {![dict exists $wires $name] || [dict get $wires $name] ne $now} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
