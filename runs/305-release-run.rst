@@ -57,10 +57,12 @@ Times below are when each stage's stamp or each sign-off's exit file was written
      - SIGNOFF FAIL under the release bars: slack, electrical, levels (pending rows); 28 passed
    * - ``make checks-b0``
      - 05:31
-     - exit 2: four-state (both B0 netlists), scan shift (slice 4 chains, top 8 chains) and\n       ``checks/eco_targets.tcl`` pass at both levels; flat timing fails (below)
+     - exit 2: four-state (both B0 netlists), scan shift (slice 4 chains, top 8 chains) and
+       ``checks/eco_targets.tcl`` pass at both levels; flat timing fails (below)
    * - ``make handoff-views``
      - 05:37
-     - exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests\n       carry the FAIL verdicts)
+     - exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests
+       carry the FAIL verdicts)
 
 A0
 --

@@ -26,7 +26,7 @@ lef = "$views/csb_slice.lef"
 gds = "build/slice/results/asap7/csb_slice/base/6_final.gds"
 lib = { slow = "$views/csb_slice_slow.lib", typical = "$views/csb_slice_typical.lib", fast = "$views/csb_slice_fast.lib" }
 
-# register files inside the slices, with our own models
+# register files inside the slices, with the project's models
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

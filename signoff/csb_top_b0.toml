@@ -45,7 +45,7 @@ figure = "b0_changes"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1285
 
-# register files inside the slices, with our own models
+# register files inside the slices, with the project's models
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

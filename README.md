@@ -133,7 +133,7 @@ read_slang, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with i
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
 | `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305, `make -k -j3 signoff SIGNOFF_ARGS=--release`): 372 min 1 s, X |
-| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: 6 min 17 s, exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests\n       carry the FAIL verdicts) |
+| `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: 6 min 17 s, exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests carry the FAIL verdicts) |
 | `make port-slack`, `make slice-port-slack` | worst slack per interface at the top's ports and per port group of the slice, from the sign-offs of each revision |
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
 | `make model` | the protocol models |
