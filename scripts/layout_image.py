@@ -1,10 +1,11 @@
 # Layout picture of a routed GDS, run in batch: klayout -zz -r scripts/layout_image.py -rd gds=IN -rd png=OUT
-# Optional: -rd lyp=LAYER_PROPERTIES -rd width=PIXELS (default 640)
+# Optional: -rd lyp=LAYER_PROPERTIES -rd width=PIXELS (default 640) -rd box=X0,Y0,X1,Y1 (um, a window with cell outlines)
 import pya
 
 gds = globals()["gds"]
 png = globals()["png"]
 width = int(globals().get("width", "640"))
+window = globals().get("box", "")
 lyp = globals().get("lyp", "/opt/orfs/flow/platforms/asap7/KLayout/asap7.lyp")
 
 view = pya.LayoutView()
@@ -27,6 +28,10 @@ colours = {
     (60, 0): 0xd040ff,
     (235, 5): 0xffffff,
 }
+
+# A window also shows the cells' outlines, unfilled.
+if window:
+    colours[(100, 0)] = 0x808080
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
@@ -35,10 +40,14 @@ while not iterator.at_end():
     if key in colours:
         properties.fill_color = colours[key]
         properties.frame_color = colours[key]
+        if key == (100, 0):
+            properties.dither_pattern = 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
 box = view.cellview(0).layout().top_cell().dbbox()
+if window:
+    box = pya.DBox(*[float(value) for value in window.split(",")])
 view.zoom_box(box)
 height = int(width * box.height() / box.width())
 view.save_image(png, width, height)
