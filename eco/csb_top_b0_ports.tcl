@@ -142,6 +142,11 @@ foreach port [get_ports -filter "direction == input"] {
     if {[worst_pin_slew $net] <= $port_target && !([llength $stacked] && $setup < $stack_setup)} {
         continue
     }
+    set reuse ""
+    if {[llength $chain] && [lindex $chain 0] in $stacked} {
+        set reuse [lindex $chain 0]
+        set stacked [lrange $stacked 1 end]
+    }
     if {[llength $chain]} {
         set end_pin [get_pins -of_objects [lindex $chain end] -filter "direction == output"]
         set hold [get_property $end_pin slack_min]
@@ -161,7 +166,7 @@ foreach port [get_ports -filter "direction == input"] {
         utl::info FLW 970 [format "b0: %s hold %.1f ps at FF, %d stacked buffers of %d in its chain go, %d stay" \
             [get_full_name $port] $hold [expr {[llength $stacked] - [llength $kept]}] [llength $chain] [llength $kept]]
     }
-    lappend first_ports [get_full_name $port]
+    lappend first_ports [list [get_full_name $port] $reuse]
 }
 utl::info FLW 971 "b0: [llength $removals] stacked port buffers go, [llength $first_ports] ports get a first buffer"
 
@@ -209,30 +214,50 @@ dict for {name entry} $candidates {
 utl::info FLW 972 "b0: [llength $hold_removals] hold buffers on failing setup paths go"
 
 # first buffers
-# Each goes to its pin with every load of the port net behind it, and later
-# to the legal site nearest the pin.
+# Where the chain starts with a buffer of an earlier round, that buffer is
+# the first one, with a smaller input: no stage is added to the path. Other
+# ports get a new buffer with every load of the port net behind it. Each
+# goes later to the legal site nearest its pin.
 set first_cells {}
+set resizes {}
 set index 0
-foreach name $first_ports {
+set reused 0
+foreach entry $first_ports {
+    lassign $entry name reuse
     set bterm [$block findBTerm $name]
     set net [get_nets [[$bterm getNet] getName]]
     set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-    insert_buffer -buffer_cell $first_master -load_pins [get_pins -of_objects $net -filter "direction == input"] \
-        -location [list $x $y] -buffer_name ${prefix}first_$index -net_name ${prefix}first_net_$index
-    # insert_buffer appends a number to the name; the port net's only load is the buffer.
+    if {$reuse ne ""} {
+        lappend resizes $reuse
+        incr reused
+    } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        insert_buffer -buffer_cell $first_master -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+            -location [list $x $y] -buffer_name ${prefix}first_$index -net_name ${prefix}first_net_$index
+        incr index
+    }
+    # insert_buffer appends a number to the name; the port net's only load is the first buffer.
     set first [[lindex [[$bterm getNet] getITerms] 0] getInst]
     lappend first_cells [list [$first getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    incr index
 }
+utl::info FLW 968 "b0: $reused first buffers from earlier rounds, $index new"
 eco_summary "ports"
 
-# The buffers that go are taken out by editing the database, after every
-# change that repair's estimator follows: it stops with EST-0104 on a
-# netlist edited behind it. Timing is not read again in this round.
+# The buffers that go are taken out, and the first buffers of earlier rounds
+# resized, by editing the database after every change that repair's
+# estimator follows: it stops with EST-0104 on a netlist edited behind it,
+# and on one that replace_cell edited before insert_buffer. Timing is not
+# read again in this round.
 foreach cell [concat $removals $hold_cells] {
     drop_buffer $cell
+}
+set first_db_master [[ord::get_db] findMaster $first_master]
+foreach cell $resizes {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] ne $first_master} {
+        $inst swapMaster $first_db_master
+    }
 }
 
 # sites for the first buffers

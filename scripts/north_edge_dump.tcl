@@ -35,6 +35,16 @@ lassign $window wx0 wy0 wx1 wy1
 set out [open $::env(EDGE_OUT) w]
 puts $out "window $window"
 
+# The first buffers are the loads of the input pins' nets.
+set firsts [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            dict set firsts [[$iterm getInst] getName] 1
+        }
+    }
+}
+
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] / $units < $wx0 || [$box xMin] / $units > $wx1 || [$box yMax] / $units < $wy0 || [$box yMin] / $units > $wy1} {
@@ -45,8 +55,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set kind a0
-    if {![dict exists $a0_cells [$inst getName]]} {
-        set kind [expr {[string match *first* [$inst getName]] ? "first" : "b0"}]
+    if {[dict exists $firsts [$inst getName]]} {
+        set kind first
+    } elseif {![dict exists $a0_cells [$inst getName]]} {
+        set kind b0
     } elseif {[dict get $a0_cells [$inst getName]] ne $master} {
         set kind resized
     }

@@ -1,6 +1,6 @@
 # Picture of the top's north input pins from scripts/north_edge_dump.tcl's text, in batch:
 #   klayout -zz -r scripts/north_edge_picture.py -rd text=EDGE.txt -rd png=OUT.png [-rd width=PIXELS]
-# Grey: A0 cells, orange: resized, blue: added by B0, green: first buffers, red: pins, white: pin to load.
+# Grey: A0 cells, orange: resized, blue: added by B0, green: loads of the input pins, red: pins, white: pin to load.
 import pya
 
 text = globals()["text"]
