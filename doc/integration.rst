@@ -441,7 +441,120 @@ input ports of the north edge, and on its levels check, which waits for the slic
 with its attempts (runs/301 to 304). Integration should treat the
 north placement-ack inputs as the block's tightest boundary in either revision.
 
-Note that the top's sign-off reads the slices through their timing views, and those views read hold better than flat
-timing does on every slice group: by 7 to 10 ps on the slice inputs and by up to 57 ps on the readys that leave the
-slices (``make boundary-classes``, runs/304). Hold across the hierarchy is therefore judged by flat timing
-(``make check-flat-timing-b0``), which reads +4.1 ps with 10 ps of uncertainty on B0.
+Slice views against flat timing
+-------------------------------
+
+The top's sign-off reads the slices through their timing views, and those views read hold at FF better than flat
+timing does on every boundary class: by 7 to 10 ps on the slice inputs, 16 ps on the completion and poison outputs,
+25 ps on the ring and 57 ps on the readys that leave the slices (``make boundary-classes`` on runs/304). The
+extraction is not the reason, since the views and the sign-off read the same parasitics. Three properties of the views
+account for the difference, as the probes in ``scripts/probes/view_hold`` show on the databases of runs/304.
+
+- The view constraints keep the slice's ``set_load 10`` on every output, so each clock-to-output table already holds
+  10 fF before the top adds its own load.
+- ``write_timing_model`` writes one table per clock-to-output arc, from the longest arrival, and the top's hold check
+  uses it too. The readys are a NOR of ``ready_q`` and the reset synchronizer, and the ``ready_q`` branch is 48 ps
+  longer at FF. On the other outputs the difference comes from the Liberty pin capacitance ranges.
+- ``write_timing_model`` sets the session's derates aside, so the views' hold checks carry none of the 5% that flat
+  timing puts on the slice's capture clock tree and input logic.
+
+.. list-table:: Hold at FF in ``func`` with 10 ps of uncertainty, worst path per class, views against flat (ps)
+   :header-rows: 1
+
+   * - class
+     - views
+     - flat
+     - difference
+     - output load
+     - longest arrival
+     - no OCV on checks
+     - left
+   * - slice inputs, verify
+     - +48.32
+     - +38.07
+     - +10.25
+     - 0
+     - 0
+     - 7.76
+     - +2.49
+   * - slice inputs, place
+     - +51.70
+     - +44.66
+     - +7.04
+     - 0
+     - 0
+     - 7.41
+     - -0.37
+   * - slice inputs, open
+     - +39.17
+     - +32.45
+     - +6.72
+     - 0
+     - 0
+     - 7.15
+     - -0.43
+   * - slice inputs, completion and poison readys
+     - +99.23
+     - +90.01
+     - +9.22
+     - 0
+     - 0
+     - 8.30
+     - +0.92
+   * - completions out
+     - +51.61
+     - +34.99
+     - +16.62
+     - 10.80
+     - 8.10
+     - 0
+     - -2.28
+   * - poison out
+     - +29.49
+     - +13.39
+     - +16.10
+     - 12.95
+     - 6.65
+     - 0
+     - -3.50
+   * - readys out
+     - +85.83
+     - +28.45
+     - +57.38
+     - 13.18
+     - 46.43
+     - 0
+     - -2.23
+   * - ring, in and out
+     - +117.10
+     - +92.21
+     - +24.89
+     - 12.95
+     - 5.55
+     - 7.94
+     - -1.55
+   * - scan in
+     - +131.41
+     - +117.28
+     - +14.13
+     - 0
+     - 0
+     - 8.10
+     - +6.03
+   * - scan out
+     - +543.29
+     - +525.91
+     - +17.38
+     - 13.27
+     - 6.62
+     - 0
+     - -2.51
+
+Each cause's column is the change in the class's worst slack when that cause is taken out of a rewritten fast view,
+one after the other. What is left comes from the ideal slews at the slice's pins while the view is written, and on scan
+in from the top's input budget, whose mean clock arrival moves by 5.7 ps when the slices' registers are counted flat.
+A view written without the output load, with each clock-to-output table shifted to the shortest arrival and each hold
+check to its derated margin reads within -3.5 to +2.5 ps of flat on every class, but it reads setup at FF 5 to 46 ps
+optimistic on the slice outputs, and the views in the hand-off are written as they are for A0, whose flow scripts stay
+as released. Hold across the hierarchy is therefore judged by flat timing (``make check-flat-timing-b0``), and a chip
+that times ``csb_top`` with the slice views should allow the differences above.

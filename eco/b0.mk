@@ -71,7 +71,8 @@ do-b0:
 			if [ $$round -ge $(B0_RESUME) ]; then \
 				rm -f $(B0_RESULTS)/$$name.*; \
 				$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/$$script.tcl RUN_LOG_NAME_STEM=$$name ECO_START=$$start \
-					ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast ECO_PREFIX=$$prefix ECO_OUT=$$name ECO_LAST=$$last; \
+					ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast ECO_PREFIX=$$prefix ECO_OUT=$$name ECO_LAST=$$last \
+					ECO_SETUP_TARGET=$(SETUP_TARGET); \
 			fi; \
 			test -f $(B0_RESULTS)/$$name.odb; \
 			start=$(B0_RESULTS)/$$name.odb; \
