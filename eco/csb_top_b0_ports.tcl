@@ -302,7 +302,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_driver 1
+        }
+    }
+    # The clock trees are frozen, so their cells are never moved aside.
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || $clock_driver
             || ![dict exists $cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
         lappend fixed $entry
     } else {
