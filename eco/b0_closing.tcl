@@ -19,6 +19,28 @@ if {[$db findLib [file rootname [file tail $slvt_lef]]] eq "NULL"} {
     read_lef -library $slvt_lef
 }
 
+# The slice's abstract in the top's database is A0's, and B0's adds the SLVT
+# implant obstructions of the slice's closing round. The database takes the
+# obstructions of the view that the top is signed off against.
+set slice [$db findMaster csb_slice]
+if {$slice ne "NULL" && [info exists ::env(SLICE_VIEWS)]} {
+    set view_db [odb::dbDatabase_create]
+    odb::read_lef $view_db $::env(TECH_LEF)
+    odb::read_lef $view_db $::env(SLICE_VIEWS)/csb_slice.lef
+    set held [lmap box [$slice getObstructions] {
+        list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set added 0
+    foreach box [[$view_db findMaster csb_slice] getObstructions] {
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$shape ni $held} {
+            odb::dbBox_create $slice [[ord::get_db_tech] findLayer [lindex $shape 0]] {*}[lrange $shape 1 end]
+            incr added
+        }
+    }
+    utl::info FLW 959 "b0: $added obstructions of the slice's B0 view added to its master"
+}
+
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
