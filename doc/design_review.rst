@@ -78,7 +78,7 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers, which stay within the sign-off skew window.
      - top sign-off timing in ``func``, port items for ``place*``
-     - covered in A0: the top's sign-off (runs/112, again in release run 305) passes the port items, with port skew 43.5 ps at SS against the 55.6 ps window and the ``place*`` inputs at setup +9.1 ps at worst (``place2_valid``). In B0 the top's sign-off reads port skew 45.1 ps, and the ``place0_data`` inputs miss setup by 16.5 ps (pending row)
+     - covered in A0: the top's sign-off (runs/112, again in release run 305) passes the port items, with port skew 43.5 ps at SS against the 55.6 ps window and the ``place*`` inputs at setup +9.1 ps at worst (``place2_valid``). In B0 the top's sign-off of its fourth attempt (runs/307) passes the port items, with port skew 45.5 ps and setup +8.6 ps at worst
    * - R9
      - A0 nets between 100 and 150 ps, one in twenty in a slice, spend B0's 1,300 changes before any hold buffer.
      - high
@@ -98,7 +98,7 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - low
      - A lockup latch at every change of clock tree, and the top's ``ring_clk`` flops at the end of their chain.
      - scan shift simulation through every chain, sign-off hold in ``shift`` at the fast corner
-     - covered: the chains of both levels shift correctly on the final netlists of A0 and B0 (release run 305), and sign-off hold in ``shift`` at FF is +8.5 ps in the slice and +9.3 ps at the top in A0, and +5.7 ps and +8.4 ps in B0 with 10 ps of uncertainty (release run 305)
+     - covered: the chains of both levels shift correctly on the final netlists of A0 and B0 (release run 305), and sign-off hold in ``shift`` at FF is +8.5 ps in the slice and +9.3 ps at the top in A0, and +5.7 ps and +8.6 ps in B0 with 10 ps of uncertainty (runs/306 and 307); the scan shift simulation passes again on B0's fourth attempt
    * - S1
      - After ``rst_n`` alone, with a one-packet message of connection 3 in context 5, the upstream reopens context 5 and
        the old ack (conn 3, ctx 5, pkt 0) completes the new message before its payload is placed.
@@ -120,7 +120,7 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - Budgets count from the mean clock arrival (R8). The north registers must stay in the skew window and meet hold
        at the fast corner, which is open until the top's tree is built.
      - top sign-off timing in ``func``, port items for ``place*``, both corners
-     - covered in A0: the top's sign-off (runs/112, again in release run 305) reads the ``place*`` inputs at setup +9.1 ps at SS and hold +11.0 ps at FF, and flat timing, whose budgets count from the mean over the slices' registers too, reads their hold at +3.9 ps. Open in B0: the ``place0_data`` inputs miss setup by 16.5 ps at SS and the north input ports miss transition (pending rows), while their hold is met at +10.3 ps at FF with 10 ps of uncertainty
+     - covered in A0: the top's sign-off (runs/112, again in release run 305) reads the ``place*`` inputs at setup +9.1 ps at SS and hold +11.0 ps at FF, and flat timing, whose budgets count from the mean over the slices' registers too, reads their hold at +3.9 ps. Covered in B0 by its fourth attempt (runs/307): the top's sign-off passes slack and transition, the ``place*`` inputs read setup +8.6 ps at SS and their port nets stay under 100 ps, and flat timing reads setup +6.4 ps and hold +4.1 ps with 10 ps of uncertainty. The north skid registers' clock lies 49 to 51 ps before the budget's reference at SS (``scripts/probes/north_paths.tcl``)
    * - S4
      - A0 repaired to 0 to 5 ps of hold slack, with 7,000 scan flops a slice, needs more than the 1,300 changes that B0
        allows.
@@ -128,12 +128,11 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - open: B0 fits the change budget at both levels in all three attempts but is not signed off. Release run 305
-       rebuilt the third attempt of both levels byte for byte: slice 827 changes (3.13%), setup +5.5 ps, hold +5.7 ps at
-       10 ps, 16 signal pins at up to 101.8 ps; top 1,252 changes (4.87%), setup -16.5 ps, hold +8.4 ps, 50 pins at up
-       to 109.2 ps at the north input ports. The best top (run 303) had 1,000 changes (3.89%), setup +4.3 ps, hold +6.8
-       ps and 31 pins at up to 107.5 ps, against an earlier slice. Hold buffers stay under 2.1% of cell area, and flat
-       hold across the hierarchy is +4.1 ps (release run 305, as in run 304). The misses stand in ``signoff/pending``
+     - covered except for one tool row: B0's fourth attempt (runs/306 and 307) fits the budget with the sign-off's
+       count of the slice at 832 (3.15%) and the top at 1,140 (4.43%), meets setup and hold at both levels and in flat
+       timing, and holds every signal pin under 100 ps. Hold buffers stay under 2.1% of cell area. The slice's sign-off
+       stays open on its frozen gated clock pins (a ``tool:`` row in ``signoff/pending``, with two pins in each slice at
+       151.8 and 151.2 ps against A0's 150 ps in its stand-in), and the top's levels check follows from it
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.

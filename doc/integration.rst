@@ -435,11 +435,14 @@ configurations with the same limits and a frozen table.
 For the chip, B0 keeps A0's outline, pins, supply pins and scan chains, to which its sign-off's frozen check and
 ``checks/eco_targets.tcl`` hold it. Its netlists, parasitics, timing views and constraints are new, and its top is built
 and signed off against the B0 slice views, so the files of one revision must not be mixed with the other's. B0's figures
-are in the README. B0 is not signed off. Under the release bars (release run 305) the slice fails on transition alone,
-and the top on setup (-16.5 ps at the ``place0_data`` inputs), on transition at the ``place0_data`` and ``place3_data``
-input ports of the north edge, and on its levels check, which waits for the slice; each stands in the pending list
-with its attempts (runs/301 to 304). Integration should treat the
-north placement-ack inputs as the block's tightest boundary in either revision.
+are in the README. B0 is not signed off. Its fourth attempt (runs/306 and 307) meets setup and hold at both levels
+and in flat timing and holds every signal pin under 100 ps. The slice's sign-off stays open on its frozen gated clock
+pins, which the sign-off's timer holds to the signal limit (a ``tool:`` row in the pending list), and the top's levels
+check follows from it; in flat timing two of those clock pins in each slice read 151.8 and 151.2 ps against A0's
+150 ps. B0 uses LVT and SLVT cells (19 SLVT cells at the top, one in the slice), so a chip that times ``csb_top`` B0
+from its netlist must load the SLVT libraries too. Integration should treat the north placement-ack inputs as the
+block's tightest boundary in either revision: in B0 the ``place*`` inputs have 8.6 ps of setup at SS, and the north
+skid registers are clocked about 50 ps before the budget's reference.
 
 Slice views against flat timing
 -------------------------------

@@ -125,8 +125,9 @@ Measured slack
 The slice's own sign-off times each port against its budget, with the top's share as the port delay. The figures below
 are the worst slack of each port group at the A0 slice sign-off of release 1.0 (release run 305, the same as runs 111
 and 302, ``build/signoff/csb_slice``), setup at SS and hold at FF with 5 ps of hold uncertainty. The B0 column gives
-setup and hold of the B0 slice's sign-off in the same run (the database of run 304, ``build/signoff/csb_slice_b0``),
-with 10 ps of hold uncertainty. Both columns
+setup and hold of the B0 slice's sign-off of runs/306 (its fourth attempt, ``build/signoff/csb_slice_b0``), with 10 ps
+of hold uncertainty; every figure equals that of release run 305, since the closing round of runs/306 swapped no cell
+on a port path. Both columns
 come from ``make slice-port-slack`` (``scripts/slice_port_slack.tcl``), which reads ``scan_out`` in ``shift`` 0.4 ps under
 the sign-off, since it holds each clock gate's SE at 0 where the sign-off uses a Liberty copy of its own.
 
@@ -218,8 +219,8 @@ register, so its slack belongs to the full cycle rather than to either share. ``
 port-slack``, run in OpenROAD on the A0 top's sign-off of release run 305, the same as run 112's,
 ``build/signoff/csb_top``) gives the worst of each
 group over all eight slices. Setup is at SS and hold at FF, in ``func`` except for the scan pins, which are read in
-``shift``. The B0 column is the same script on the B0 top's sign-off of release run 305 (the database of run 304),
-with 10 ps of hold uncertainty and the slice's B0 views.
+``shift``. The B0 column is the same script on the B0 top's sign-off of its fourth attempt (runs/307), with 10 ps of hold
+uncertainty and the slice's B0 views.
 
 .. list-table::
    :header-rows: 1
@@ -233,37 +234,37 @@ with 10 ps of hold uncertainty and the slice's B0 views.
      - +295.9 ps
      - +53.0 ps
      - inbound spine register to ``u_slice3``
-     - +310.5 / +48.3 ps
+     - +310.3 / +50.5 ps
    * - ``place_valid``, ``place_data``
      - +388.3 ps
      - +57.5 ps
      - arbiter register to ``u_slice4``
-     - +400.8 / +51.7 ps
+     - +400.5 / +51.3 ps
    * - ``open_valid``, ``open_data``
      - +199.8 ps
      - +44.3 ps
      - ``u_open_stage`` to ``u_slice7``
-     - +202.1 / +39.2 ps
+     - +201.9 / +41.3 ps
    * - ``cmpl_ready``, ``poison_ready``
      - +103.7 ps
      - +102.8 ps
      - outbound stage's ready flop to ``u_slice0``
-     - +60.5 / +99.2 ps
+     - +60.9 / +99.6 ps
    * - ``verify_ready``, ``place_ready``, ``open_ready``
      - +242.4 ps
      - +91.0 ps
      - ``u_slice7`` to ``u_ingress.slice_up[7]``
-     - +240.8 / +85.8 ps
+     - +241.6 / +86.4 ps
    * - ``cmpl_valid``, ``cmpl_data``
      - +194.3 ps
      - +56.5 ps
      - ``u_slice0`` to the outbound stage's ready flop
-     - +207.2 / +51.6 ps
+     - +206.9 / +51.3 ps
    * - ``poison_valid``, ``poison_data``
      - +341.0 ps
      - +34.3 ps
      - ``u_slice4`` to the outbound stage's ready flop
-     - +335.2 / +29.5 ps
+     - +335.4 / +30.0 ps
    * - ring pins, in and out
      - +5,181.8 ps
      - +119.6 ps
@@ -273,7 +274,7 @@ with 10 ps of hold uncertainty and the slice's B0 views.
      - +4,545.3 ps
      - +139.5 ps
      - ``u_slice2`` chain 0 to its chain 1
-     - +4,557.6 / +131.9 ps
+     - +4,557.7 / +132.1 ps
 
 Ports without a clock
 ---------------------

@@ -266,3 +266,33 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - 0 (3 of 3 items) at all four
      - B0: slice 827 changes (3.13%), top 1,252 (4.87%)
+   * - 306
+     - slice
+     - B0 fourth attempt: the routed rounds of 304 and a closing round of Vt swaps on the sign-off's extraction;
+       SIGNOFF OPEN on the clock-pin ``tool:`` row alone (no signal pin over 100 ps)
+     - +5.5 ps
+     - 0
+     - +5.7 ps (10 ps uncertainty)
+     - -
+     - 0 (3 of 3 items)
+     - 832 changes (3.15%), 744 distinct
+   * - 307
+     - top
+     - B0 fourth attempt: two routed rounds, the port round and the closing round; SIGNOFF OPEN on levels alone; flat timing
+       B0 fails only on 16 clock pins at 151.8 ps
+     - +8.6 ps (flat +6.4 ps)
+     - 0
+     - +8.6 ps (flat +4.1 ps)
+     - -
+     - 0 (3 of 3 items)
+     - 1,140 changes (4.43%), 1,057 distinct
+   * - 308
+     - both
+     - Slice views against flat timing at FF: three causes of the views' better hold (output load kept, longest
+       arrival only, no OCV on hold checks), probes in ``scripts/probes/view_hold`` on runs/304's copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -11,6 +11,42 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 The top's B0 from the release run, M2 to M6 (`scripts/layout_image.py`): eight slices in two rows on the spine, the
 port groups on all four edges.
 
+## Status
+
+A0 of both levels is signed off (release 1.0, below). B0 is not signed off: after its fourth attempt (runs/306 and
+runs/307, the ECO scripts of commit `3bc791d`), the only checks that fail are the slice's transition check on its frozen
+gated clock pins, a `tool:` row, and the top's levels check, which follows from it. Release 1.1 has not been run, so
+the B0 figures below come from the sign-off runs of runs/306 and 307, not from a release run; `make signoff` builds
+this attempt from a clean checkout.
+
+| level | B0 sign-off, fourth attempt |
+|---|---|
+| `csb_slice` | SIGNOFF OPEN, 28 checks passed; open: electrical, whose only pins over 100 ps are 290 clock pins of the gated context clocks (`tool:` row) (runs/306) |
+| `csb_top` | SIGNOFF OPEN, 29 checks passed; open: levels alone, which follows from the slice's row (runs/307) |
+
+The fourth attempt adds to each level a closing round that only swaps cells to their LVT or SLVT twins, which have
+the same size and pin shapes (`scripts/probes/vt_twins.tcl`), timed on the sign-off's own extraction, so that the
+round's session and the sign-off read the changed nets alike (within 0.00 ps on every such net). The top runs two
+routed rounds instead of four, then a port round that takes out the port buffers which earlier rounds had stacked at
+the north inputs and puts one buffer with a small input at the legal site nearest each such pin, and then the closing
+round. The north edge before and after is drawn in `doc/images/csb_top_b0_north_304.png` and
+`doc/images/csb_top_b0_north_307.png` (runs/307).
+
+**Closed.** A0 of both levels, under the release bars (runs/305). In B0 both levels meet setup at SS with TNS 0 and
+hold at FF with 10 ps of uncertainty in both modes, hold every signal pin under 100 ps, keep their outlines, pins,
+clock trees and grids, fit the change budget, and pass DRC, LVS, IR, the scan shift simulation, the four-state check
+and the project's targets check. Flat timing of B0 meets setup and hold and holds every signal pin under 100 ps.
+
+**Open** (each in `signoff/pending` with its attempts and best figure):
+
+- B0 transition on the slice's gated clock pins: the sign-off's timer holds clock pins to the signal limit of 100 ps
+  (a `tool:` row: `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-25 with OpenSTA 3.1.0 under signoff 1.6d, still holds a clock pin to 100 ps). Its stand-in, flat timing with clock pins held to A0's
+  150 ps, fails on two pins in each slice, `clkbuf_gate_303/A` at 151.8 ps and `clkbuf_gate_302/A` at 151.2 ps
+  (148.1 and 147.5 ps in A0). Their net's wire is as A0 routed it; its coupling rose by 1.0 fF where round 1's slew
+  buffers were routed on the next track.
+- The top's B0 levels check, which passes only once the slice's B0 sign-off passes.
+- Flat timing A0: one pin's transition (`place16005/A`, 159.5 ps against 150 ps).
+
 ## Release 1.0
 
 Release 1.0 is commit `2724cdc`. Every figure in this section and in the targets table comes from the release run,
@@ -28,27 +64,15 @@ a clean clone started with `env -i` (only `PATH` kept) and an empty `HOME`, besi
 Under `--release` an item on the pending list fails, so B0's open items read FAIL here where a plain sign-off reads
 SIGNOFF OPEN (runs/304).
 
-Every final database of the release run is byte for byte that of an earlier run: A0's of runs/302 and B0's of
-runs/304 (slice `efa51a77...`, top `928ce02c...`), so its sign-off figures equal those runs' records.
-
-**Closed.** A0 of both levels is signed off under the release bars, with the figures of runs/302. In B0 both levels keep their outlines, pins, clock trees and grids, fit
-the change budget, meet hold at FF with 10 ps of uncertainty in both modes, pass DRC, LVS and IR, and pass the scan
-shift simulation, the four-state check and the project's targets check; the slice meets setup.
-
-**Open** (each in `signoff/pending` with its attempts and best figure):
-
-- B0 transition, slice: 16 signal pins at 100.0 to 101.8 ps after three attempts, and the frozen clock pins behind the
-  context clock gates at up to 151.8 ps, which the sign-off's timer holds to the signal limit of 100 ps (a `tool:` row:
-  `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-24 with the same result).
-- B0 at the top, after three attempts: setup -16.5 ps at SS (TNS -52.9 ps) and 50 pins at up to 109.2 ps, all at the
-  `place0_data` and `place3_data` input ports of the north edge, whose pins lie within about 3 um of each other and
-  whose port buffers land 3 to 20 um away in the crowded north port fence. The best top B0 is the second attempt
-  (runs/303: setup +4.3 ps, 31 pins at up to 107.5 ps), built against an earlier slice.
-- The top's B0 levels check, which waits on the slice's B0 sign-off.
-- Flat timing across the hierarchy: A0 fails on one pin's transition (`place16005/A`, 159.5 ps against 150 ps), B0 on
-  setup (-21.9 ps at SS on the top's north port paths) and transition (186 signal pins at up to 109.2 ps: the
-  top's 50 and the slice's 16 in each copy; and 16 frozen clock pins at 151.8 ps against A0's 150 ps), with hold met
-  at +4.1 ps.
+On the build machine every final database of the release run is byte for byte that of an earlier run: A0's of runs/302
+and B0's of runs/304 (slice `efa51a77...`, top `928ce02c...`), so its sign-off figures equal those runs' records. A
+rebuild of `2724cdc` on a second machine (the same two commands, 320 min 6 s and 4 min 3 s) repeated every verdict and
+every figure of this section and of the targets table, and the top's final databases byte for byte, but not the
+slice's bytes. Its hand-off manifests give the slice's netlist (A0 `e8d2e241...`, B0 `e5d8895a...`) and LEF
+(`6ed72af2...`) as runs/305's, and other databases (A0 `20619e03...`, which is runs/007's, B0 `3a90b311...`) and GDS
+(A0 `7ba56706...` against `74b67658...`, B0 `a3038a4a...` against `12fb1775...`). What repeats across machines is
+therefore the netlists, views and figures; the slice's database and GDS can come out in either of two byte states
+(runs/007 and 107 had `20619e03...`, runs/111, 302 and 305 `6952209f...`).
 
 The review table is `doc/design_review.rst`, and the notes for the chip's integrator are `doc/integration.rst`.
 
@@ -59,28 +83,29 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 
 ## Targets and results
 
-Runs named 305 are the release run on `2724cdc`; other rows name their own run and commit. A0 is timed with 5 ps of
+A0's figures come from the release run on `2724cdc` (runs/305) and B0's from its fourth attempt (runs/306 for the slice,
+runs/307 for the top and flat timing, ECO scripts of `3bc791d`), unless a row names another run. A0 is timed with 5 ps of
 hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on signal nets.
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| core clock at SS, slice | 1.111 ns, setup WNS >= 0, TNS 0 | +19.9 ps, TNS 0 | +5.5 ps, TNS 0 | runs/305, `2724cdc` |
-| core clock at SS, top | 1.111 ns, setup WNS >= 0, TNS 0 | +9.1 ps, TNS 0 (`place2_valid` to `place_taken[2]`) | -16.5 ps, TNS -52.9 ps (5 endpoints, `place0_data[20]` into the north skid of stream 0) | runs/305, `2724cdc` |
-| hold at FF, slice | >= 0 | +8.5 ps in `func` and `shift` | +5.7 ps in `func` and `shift` | runs/305, `2724cdc` |
-| hold at FF, top | >= 0 | +9.3 ps in `func` and `shift` | +8.4 ps in `func` and `shift` | runs/305, `2724cdc` |
-| flat timing across the hierarchy | setup and hold >= 0, transition limit | FAIL on one pin: setup +5.0 ps, hold +3.9 ps in `func` and `shift`, but `place16005/A` (the first top repeater on `u_slice0/cmpl_data[4]`) at 159.5 ps against 150 ps, which the top's sign-off reads through the slice's view at under 148.2 ps | FAIL: setup -21.9 ps at SS (TNS -86.5 ps), hold +4.1 ps in `func` and `shift`, 186 signal pins over 100 ps (worst 109.2 ps) and 16 clock pins over 150 ps (151.8 ps) | runs/305 (`make checks`, `make checks-b0`), `2724cdc` |
-| transition at SS, slice | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.1 ps | 16 signal pins at 100.0 to 101.8 ps, and 291 frozen clock pins at up to 151.8 ps | runs/305, `2724cdc` |
-| transition at SS, top | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.2 ps | 50 pins at up to 109.2 ps, all at the `place0_data` and `place3_data` input ports of the north edge and their port buffers | runs/305, `2724cdc` |
-| DRC, LVS, router markers | clean | 0, pass, 0 at both levels | 0, pass, 0 at both levels | runs/305, `2724cdc` |
-| port skew at SS | 5% of the period (55.6 ps) | slice 32.3 ps, top 43.5 ps | slice 33.0 ps, top 45.1 ps | runs/305, `2724cdc` |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) with the slices' power | slice 0.54%, top 0.83% (5.83 mV) | runs/305, `2724cdc` |
-| power at the sustained workload | (reported) | slice 40.81 mW, top 336.66 mW with the eight slices | slice 40.84 mW, top 337.02 mW | runs/305, `2724cdc` |
+| core clock at SS, slice | 1.111 ns, setup WNS >= 0, TNS 0 | +19.9 ps, TNS 0 | +5.5 ps, TNS 0 | runs/305, 306 |
+| core clock at SS, top | 1.111 ns, setup WNS >= 0, TNS 0 | +9.1 ps, TNS 0 (`place2_valid` to `place_taken[2]`) | +8.6 ps, TNS 0 (`place2_data[9]` into the north skid of stream 2) | runs/305, 307 |
+| hold at FF, slice | >= 0 | +8.5 ps in `func` and `shift` | +5.7 ps in `func` and `shift` | runs/305, 306 |
+| hold at FF, top | >= 0 | +9.3 ps in `func` and `shift` | +8.6 ps in `func` and `shift` | runs/305, 307 |
+| flat timing across the hierarchy | setup and hold >= 0, transition limit | FAIL on one pin: setup +5.0 ps, hold +3.9 ps in `func` and `shift`, but `place16005/A` (the first top repeater on `u_slice0/cmpl_data[4]`) at 159.5 ps against 150 ps, which the top's sign-off reads through the slice's view at under 148.2 ps | FAIL on clock pins only: setup +6.4 ps at SS, hold +4.1 ps in `func` and `shift`, no signal pin over 100 ps, 16 clock pins over A0's 150 ps (two in each slice, 151.8 ps) | runs/305 (`make checks`), runs/307 (`make check-flat-timing-b0`) |
+| transition at SS, slice | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.1 ps | no signal pin over 100 ps; 290 frozen clock pins at up to 151.8 ps | runs/305, 306 |
+| transition at SS, top | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.2 ps | no pin over 100 ps, worst 99.8 ps at the `cmpl1_data[42]` output port | runs/305, 307 |
+| DRC, LVS, router markers | clean | 0, pass, 0 at both levels | 0, pass, 0 at both levels | runs/305, 306, 307 |
+| port skew at SS | 5% of the period (55.6 ps) | slice 32.3 ps, top 43.5 ps | slice 33.0 ps, top 45.5 ps | runs/305, 306, 307 |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) with the slices' power | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) | runs/305, 306, 307 |
+| power at the sustained workload | (reported) | slice 40.81 mW, top 336.66 mW with the eight slices | slice 40.84 mW, top 337.02 mW | runs/305, 306, 307 |
 | outline | frozen at RTL freeze: slice 8,816 um2, top 130,910 um2 | 8,815.6 and 130,906.2 um2 | the same | runs/305, `2724cdc` |
-| ECO changes | B0: at most 5% of A0's instances (slice 1,320, top 1,285) | - | slice 827 (3.13%: 581 added, 158 resized, 88 moved); top 1,252 (4.87%: 832 added, 261 resized, 159 moved) | runs/305, `2724cdc` |
-| hold buffers | at most 8% of cell area per level | slice 1.91%, top 1.87% | A0 and B0 together: slice 2.01%, top 1.97% | runs/305 (`make check-targets`, `make check-targets-b0`), `2724cdc` |
-| SLVT share | at most 25% per level | 0% at both levels | 0% at both levels | runs/305, `2724cdc` |
-| scan | full scan, every chain shifts | slice 4 chains of 1,329 flops; top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each; shift simulation passes | the same chains; shift simulation passes at both levels | runs/305 (`make check-scan`, `make check-scan-b0`), `2724cdc` |
-| four-state after reset | no X at the ports | pass on the top's RTL and on both levels' sign-off netlists | pass on both levels' sign-off netlists | runs/305 (`make check-four-state`, `-b0`), `2724cdc` |
+| ECO changes | B0: at most 5% of A0's instances (slice 1,320, top 1,285) | - | as the sign-off counts: slice 832 (3.15%: 581 added, 163 resized, 88 moved), top 1,140 (4.43%: 812 added, 213 resized, 110 moved, 5 removed); distinct changed cells (`checks/eco_targets.tcl`): slice 744, top 1,057, where the sign-off counts a resized cell that also moved twice | runs/306, 307 |
+| hold buffers | at most 8% of cell area per level | slice 1.91%, top 1.87% | A0 and B0 together: slice 2.01%, top 1.92% | runs/305 (`make check-targets`), runs/306 and 307 (`checks/eco_targets.tcl`) |
+| SLVT share | at most 25% per level | 0% at both levels | slice 1 cell, top 19 cells (0.07%) | runs/305, 306, 307 |
+| scan | full scan, every chain shifts | slice 4 chains of 1,329 flops; top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each; shift simulation passes | the same chains; shift simulation passes at both levels | runs/305 (`make check-scan`), runs/306 and 307 |
+| four-state after reset | no X at the ports | pass on the top's RTL and on both levels' sign-off netlists | pass on both levels' sign-off netlists | runs/305 (`make check-four-state`), runs/306 and 307 |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | same RTL | runs/305 (sign-off bench), `2724cdc` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | same RTL | runs/305 (sign-off bench), `2724cdc` |
 | coverage and mutants | 100% lines and branches at freeze; 85% of 30, 70% of 20 in control | 100% and 100%; slice 90% and 95%, top 30 of 30 and 18 of 20 (survivors 99 and 100 in `doc/testbench.rst`) | same RTL | runs/305, `2724cdc` |
@@ -88,23 +113,23 @@ hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on sign
 | register files | one long edge, one orientation | all five on the north edge in R0, 6.048 um pin channels | frozen | `make slice-check`, runs/004 |
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | frozen | runs/106, `8b4dabf` |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks and the sign-off's routing check | the same | runs/305, `2724cdc` |
-| cells per slice, top | about 26,000 and 12,000 | slice 22,292 synthesized, 26,407 placed; top 15,646 synthesized, 25,710 placed | slice 26,988, top 26,542 placed | runs/305, `2724cdc` |
+| cells per slice, top | about 26,000 and 12,000 | slice 22,292 synthesized, 26,407 placed; top 15,646 synthesized, 25,710 placed | slice 26,988, top 26,517 placed | runs/305, 306, 307 |
 
 ### Port budgets at the top
 
 Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
-`make port-slack` on the release run's A0 and B0 top sign-offs (runs/305; the same figures as runs/302 and runs/304). B0 misses setup
-at the `place0_data` ports.
+`make port-slack` on the A0 top sign-off of the release run (runs/305) and on the B0 top sign-off of its fourth attempt
+(runs/307).
 
 | interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
 |---|---|---|---|---|---|
-| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +167.9 / +29.4 ps | +401.2 / +65.1 ps |
-| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +124.1 / +29.3 ps | +357.8 / +60.8 ps |
-| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | -16.5 / +10.3 ps | +35.9 / +106.3 ps |
-| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +26.2 / +35.2 ps | +251.4 / +60.2 ps |
-| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +64.8 / +25.9 ps | +238.1 / +74.5 ps |
-| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5193.6 / +88.3 ps | +5179.1 / +189.0 ps |
-| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5382.5 / +131.9 ps | +5466.6 / +146.4 ps |
+| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +168.3 / +28.5 ps | +398.5 / +67.1 ps |
+| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +124.8 / +26.9 ps | +355.2 / +62.7 ps |
+| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | +8.6 / +10.8 ps | +40.7 / +105.7 ps |
+| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +27.4 / +35.1 ps | +251.4 / +60.3 ps |
+| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +64.2 / +26.5 ps | +238.8 / +73.9 ps |
+| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5194.5 / +86.4 ps | +5179.1 / +188.2 ps |
+| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5353.9 / +132.1 ps | +5475.4 / +149.7 ps |
 
 ## Layout of the repository
 
@@ -131,8 +156,8 @@ read_slang, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with i
 |---|---|
 | `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the slice through global placement, the early sign-off of both levels and the floorplan check |
 | `make slice-place`, `make top-place`, ... | one flow stage of one level; a stage runs again only when the content of its inputs changes |
-| `make slice-b0`, `make top-b0` | revision B0: the ECO script of each level (`eco/`) on its routed A0 database and A0 sign-off parasitics, as flow variant `b0` |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305, `make -k -j3 signoff SIGNOFF_ARGS=--release`): 372 min 1 s, X |
+| `make slice-b0`, `make top-b0` | revision B0, as flow variant `b0` (`eco/b0.mk`): routed ECO rounds on each level's routed A0 database and A0 sign-off parasitics (four in the slice, two and then the port round at the top), then a closing round of Vt swaps timed on the sign-off's own extraction of the routed level (`signoff run --only parasitics`) and its check |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, the four sign-offs (`-j3` runs the slice's sign-offs beside the top's builds, the top's ECO beside the slice's B0 sign-off, and A0's checks beside B0), `make checks` and `make checks-b0`, and each verdict; a miss stops neither the other levels nor the checks (exit 1 at the end). `SIGNOFF_ARGS=--release` applies the release bars. The release run (runs/305, `make -k -j3 signoff SIGNOFF_ARGS=--release`): 372 min 1 s, exit 2 (B0's sign-offs and flat timing) |
 | `make handoff`, `make handoff-views` | hand-off folders `build/handoff/A0` and `B0` (database, GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC per mode, scan chains, manifest); `handoff-views` assembles them from what is built and signed off. The release run: 6 min 17 s, exit 0, both hand-off folders PASS (13 files a level with their manifests; B0's manifests carry the FAIL verdicts) |
 | `make port-slack`, `make slice-port-slack` | worst slack per interface at the top's ports and per port group of the slice, from the sign-offs of each revision |
 | `make boundary-classes` | slack per slice port group and the slew on nets that the slices drive, the top's sign-off (slice views) against flat timing |
@@ -144,9 +169,10 @@ chip integration is `build/handoff/A0` and `build/handoff/B0`, each with a `MANI
 none of it is committed. `doc/integration.rst` describes the files, clocks, resets, scan, power, pins and budgets, and
 `doc/slice_budgets.rst` the slice's port budgets.
 
-CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of the release commit `2724cdc`, started with
-`env -i` (only `PATH` kept) and an empty `HOME`, it passed in 16 min 35 s (995 s) beside the release run's first
-start, and on `ba01685` (documents only after `2724cdc`) in 16 min 35 s alone; on `c100728` it had passed in 17 min 20 s. `build/` is made on first use. It may be a link to a folder
+CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of `3bc791d` (the last commit that changes
+the ECO scripts), started with `env -i` (only `PATH` kept) and an empty `HOME`, it passed in 17 min 33 s beside the
+top's B0 sign-off of runs/307; the commits after it change documents, run records and the pending list only. On the
+release commit `2724cdc` it passed in 16 min 35 s. `build/` is made on first use. It may be a link to a folder
 elsewhere.
 
 The protocol models need Rumur (`apt-get install rumur`).
