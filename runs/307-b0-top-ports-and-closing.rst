@@ -196,6 +196,8 @@ Checks on the same databases
 - The four-state check passes on both B0 sign-off netlists (8 control outputs of the slice, 14 of the top).
 - The scan shift simulation passes through the slice's four chains and the top's eight (5,815 to 5,817 elements, 7
   lockup latches each). The top's ran on its database before the obstruction fix, whose netlist is the same.
+- ``make handoff-views HANDOFF_REVISIONS=B0`` at ``6f3338f`` assembled both B0 hand-off folders from these
+  sign-offs (``handoff: B0: PASS``, 13 files a level, the manifests carrying OPEN).
 - CI (``.ci/run`` on a clean clone of ``3bc791d``, ``env -i`` with only ``PATH`` and an empty ``HOME``) passed in
   17 min 33 s, beside this sign-off.
 

@@ -17,7 +17,8 @@ A0 of both levels is signed off (release 1.0, below). B0 is not signed off: afte
 runs/307, the ECO scripts of commit `3bc791d`), the only checks that fail are the slice's transition check on its frozen
 gated clock pins, a `tool:` row, and the top's levels check, which follows from it. Release 1.1 has not been run, so
 the B0 figures below come from the sign-off runs of runs/306 and 307, not from a release run; `make signoff` builds
-this attempt from a clean checkout.
+this attempt from a clean checkout. `make handoff-views HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from
+these sign-offs (PASS, 13 files a level, the manifests carrying OPEN).
 
 | level | B0 sign-off, fourth attempt |
 |---|---|
@@ -49,8 +50,8 @@ and the project's targets check. Flat timing of B0 meets setup and hold and hold
 
 ## Release 1.0
 
-Release 1.0 is commit `2724cdc`. Every figure in this section and in the targets table comes from the release run,
-runs/305, unless its row names another run: on a clean clone of `2724cdc` with `build/` empty, `make -k -j3 signoff
+Release 1.0 is commit `2724cdc`. Every figure in this section, and A0's in the targets table, comes from the release
+run, runs/305: on a clean clone of `2724cdc` with `build/` empty, `make -k -j3 signoff
 SIGNOFF_ARGS=--release` and then `make handoff-views` ran once, from 23:19 UTC on 2026-12-24 to 05:37 UTC on 2026-12-25 (378 min 18 s). It built
 A0 and B0 of both levels from the sources, ran the four sign-offs under the release bars, the project's own checks on
 both revisions, and the hand-off folders. CI (`.ci/run`, which calls `make ci`) passed on `2724cdc` in 16 min 35 s, on
@@ -67,7 +68,7 @@ SIGNOFF OPEN (runs/304).
 On the build machine every final database of the release run is byte for byte that of an earlier run: A0's of runs/302
 and B0's of runs/304 (slice `efa51a77...`, top `928ce02c...`), so its sign-off figures equal those runs' records. A
 rebuild of `2724cdc` on a second machine (the same two commands, 320 min 6 s and 4 min 3 s) repeated every verdict and
-every figure of this section and of the targets table, and the top's final databases byte for byte, but not the
+every figure that release 1.0 gave for both revisions, and the top's final databases byte for byte, but not the
 slice's bytes. Its hand-off manifests give the slice's netlist (A0 `e8d2e241...`, B0 `e5d8895a...`) and LEF
 (`6ed72af2...`) as runs/305's, and other databases (A0 `20619e03...`, which is runs/007's, B0 `3a90b311...`) and GDS
 (A0 `7ba56706...` against `74b67658...`, B0 `a3038a4a...` against `12fb1775...`). What repeats across machines is
