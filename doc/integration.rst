@@ -81,7 +81,8 @@ The mean register clock arrival is the figure that the chip needs. The table giv
 sign-off of runs/305, ``build/signoff/csb_top``, figures ``clock_arrival_*``, with the sign-off's BUFx2 driving the
 clock port), for the same registers in the top's hand-off views (logs of ``build/handoff/A0``, no port driver) and for
 the slice's registers from its clock pin (slice views of runs/305, logs in ``build/top/slice_views_run``). B0 keeps
-A0's clock trees; its new cells load them a little (B0 rows below).
+A0's clock trees; its new cells load them a little. The B0 rows are those of its fourth attempt (sign-offs of runs/306
+and 307, hand-off views assembled from them, slice views in ``build/top/slice_views_b0_run``).
 
 .. list-table::
    :header-rows: 1
@@ -119,26 +120,26 @@ A0's clock trees; its new cells load them a little (B0 rows below).
    * - B0
      - ``clk``
      - SS
-     - 645.8 ps
-     - 588.9 ps
+     - 646.6 ps
+     - 589.7 ps
      - 214.8 ps
    * - B0
      - ``clk``
      - FF
-     - 378.3 ps
-     - 354.9 ps
+     - 378.5 ps
+     - 355.2 ps
      - 127.9 ps
    * - B0
      - ``ring_clk``
      - SS
-     - 542.4 ps
-     - 478.1 ps
+     - 542.5 ps
+     - 478.2 ps
      - 141.5 ps
    * - B0
      - ``ring_clk``
      - FF
-     - 316.0 ps
-     - 289.3 ps
+     - 316.2 ps
+     - 289.6 ps
      - 83.7 ps
 
 The port budgets count from the mean register clock arrival of the level, not from the clock port, so the block's
@@ -252,11 +253,11 @@ Each level has its own grid, and the chip feeds the top's M7 straps.
      - 1.0%
      - 1.5%
    * - static IR drop at the workload
-     - A0 0.54% (3.77 mV), B0 0.54%
-     - A0 0.83% (5.82 mV), B0 0.83% (5.83 mV)
+     - A0 0.54% (3.77 mV), B0 0.54% (3.77 mV, runs/306)
+     - A0 0.83% (5.82 mV), B0 0.83% (5.82 mV, runs/307)
    * - power at the sustained workload
-     - A0 40.81 mW, B0 40.84 mW
-     - A0 336.66 mW with the eight slices, B0 337.02 mW
+     - A0 40.81 mW, B0 40.84 mW (runs/306)
+     - A0 336.66 mW with the eight slices, B0 337.02 mW (runs/307)
 
 The top's M7 straps are joined to the slices' M6 supply pins by vias (``flow/csb_top/pdn.tcl``, runs/108). The sign-off
 feeds each supply net over the block's pins on their highest layer, so the 0.83% assumes that the chip holds every M7
