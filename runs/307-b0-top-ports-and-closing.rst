@@ -14,6 +14,12 @@ the pin, where the SDC's BUFx2 and 10 fF leave about 3.4 fF for the net's own wi
    north_paths: place0_data[16]      -10.7    35.9   131.2    60.2    59.5     7.3    48.8
    north_paths: port net place0_data[12]    109.2 ps, first load b0_fourth_last_port_723639/A (BUFx12f_ASAP7_75t_L) 8.5 um from the pin
 
+The probe also reads each such port net from the routed database. The worst, ``place0_data[12]``, has one load, the
+fourth round's BUFx12f 8.5 um away (input 1.69 to 2.26 fF), 9.12 um of wire (M5 5.30 um, M4 1.90 um, M2 0.97 um, M6
+0.58 um, M3 0.37 um) and 1.79 fF of wire capacitance, so 13.5 to 14.1 fF with the SDC's 10 fF. ``place0_data[19]``
+runs 20.47 um, 17.59 um of it on M4, to a BUFx6f (2.64 fF of wire). Every one of the 24 loads a single buffer of an
+earlier round.
+
 The last column is how far the north skid register's clock, at its early derate, lies before the reference that the
 722 ps budget counts from: 48.6 ps. That offset is frozen with the clock tree, and it alone is three times the miss.
 
@@ -204,6 +210,9 @@ Checks on the same databases
 Not done
 --------
 
+The port round's nets are routed in the same incremental routing as the other nets that the round changed, and not
+in a pass of their own before them; their routes came out short (no port net over 100 ps). Hold buffers on the failing
+paths were taken out where hold allowed, and not moved onto the branch of a hold-critical load: no path had one.
 Upsizing in the closing round was not needed and is not implemented. The transient -2,046 ps in the closing round's
 summary was not traced. The slice's two gated clock pins over 150 ps stay (runs/306). No release run was made of this
 attempt.

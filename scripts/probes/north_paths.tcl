@@ -93,4 +93,6 @@ foreach port [get_ports -filter "direction == input"] {
     set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
     puts [format "north_paths: port net %-18s %.1f ps, first load %s (%s) %.1f um from the pin" [get_full_name $port] \
         $worst [get_full_name $load] [get_property [get_cells -of_objects $load] ref_name] $distance]
+    report_net -digits 2 [get_full_name $net]
+    report_wire_length -net [get_full_name $net] -detailed_route -verbose
 }
