@@ -17,8 +17,8 @@ the pin, where the SDC's BUFx2 and 10 fF leave about 3.4 fF for the net's own wi
 The probe also reads each such port net from the routed database. The worst, ``place0_data[12]``, has one load, the
 fourth round's BUFx12f 8.5 um away (input 1.69 to 2.26 fF), 9.12 um of wire (M5 5.30 um, M4 1.90 um, M2 0.97 um, M6
 0.58 um, M3 0.37 um) and 1.79 fF of wire capacitance, so 13.5 to 14.1 fF with the SDC's 10 fF. ``place0_data[19]``
-runs 20.47 um, 17.59 um of it on M4, to a BUFx6f (2.64 fF of wire). Every one of the 24 loads a single buffer of an
-earlier round.
+runs 20.47 um, 17.59 um of it on M4, to a BUFx6f (2.64 fF of wire). Of the 24 nets, 23 drive a single port buffer of an
+earlier round and one an A0 hold buffer.
 
 The last column is how far the north skid register's clock, at its early derate, lies before the reference that the
 722 ps budget counts from: 48.6 ps. That offset is frozen with the clock tree, and it alone is three times the miss.
