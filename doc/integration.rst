@@ -452,7 +452,9 @@ The top's sign-off reads the slices through their timing views, and those views 
 timing does on every boundary class: by 7 to 10 ps on the slice inputs, 16 ps on the completion and poison outputs,
 25 ps on the ring and 57 ps on the readys that leave the slices (``make boundary-classes`` on runs/304). The
 extraction is not the reason, since the views and the sign-off read the same parasitics. Three properties of the views
-account for the difference, as the probes in ``scripts/probes/view_hold`` show on the databases of runs/304.
+account for the difference, as the probes in ``scripts/probes/view_hold`` show. The table is from B0's fourth attempt
+(the sign-offs and views of runs/306 and 307); on the databases of runs/304 every difference and every cause's share
+came out within 0.6 ps of it (runs/308).
 
 - The view constraints keep the slice's ``set_load 10`` on every output, so each clock-to-output table already holds
   10 fF before the top adds its own load.
@@ -474,59 +476,59 @@ account for the difference, as the probes in ``scripts/probes/view_hold`` show o
      - no OCV on checks
      - left
    * - slice inputs, verify
-     - +48.32
-     - +38.07
+     - +50.49
+     - +40.24
      - +10.25
      - 0
      - 0
-     - 7.76
-     - +2.49
+     - 7.75
+     - +2.50
    * - slice inputs, place
-     - +51.70
-     - +44.66
-     - +7.04
+     - +51.30
+     - +44.27
+     - +7.03
      - 0
      - 0
      - 7.41
-     - -0.37
+     - -0.38
    * - slice inputs, open
-     - +39.17
-     - +32.45
-     - +6.72
+     - +41.35
+     - +34.62
+     - +6.73
      - 0
      - 0
-     - 7.15
+     - 7.16
      - -0.43
    * - slice inputs, completion and poison readys
-     - +99.23
-     - +90.01
+     - +99.58
+     - +90.36
      - +9.22
      - 0
      - 0
-     - 8.30
-     - +0.92
+     - 8.31
+     - +0.91
    * - completions out
-     - +51.61
-     - +34.99
+     - +51.34
+     - +34.72
      - +16.62
-     - 10.80
+     - 10.81
      - 8.10
      - 0
-     - -2.28
+     - -2.29
    * - poison out
-     - +29.49
-     - +13.39
+     - +29.97
+     - +13.87
      - +16.10
      - 12.95
-     - 6.65
+     - 6.66
      - 0
-     - -3.50
+     - -3.51
    * - readys out
-     - +85.83
-     - +28.45
+     - +86.37
+     - +28.99
      - +57.38
-     - 13.18
-     - 46.43
+     - 13.17
+     - 46.44
      - 0
      - -2.23
    * - ring, in and out
@@ -538,25 +540,26 @@ account for the difference, as the probes in ``scripts/probes/view_hold`` show o
      - 7.94
      - -1.55
    * - scan in
-     - +131.41
-     - +117.28
-     - +14.13
+     - +131.60
+     - +116.92
+     - +14.68
      - 0
      - 0
      - 8.10
-     - +6.03
+     - +6.58
    * - scan out
-     - +543.29
-     - +525.91
+     - +543.08
+     - +525.70
      - +17.38
-     - 13.27
-     - 6.62
+     - 13.28
+     - 6.61
      - 0
      - -2.51
 
 Each cause's column is the change in the class's worst slack when that cause is taken out of a rewritten fast view,
 one after the other. What is left comes from the ideal slews at the slice's pins while the view is written, and on scan
-in from the top's input budget, whose mean clock arrival moves by 5.7 ps when the slices' registers are counted flat.
+in from the top's input budget, whose mean clock arrival moves by about 6 ps when the slices' registers are counted
+flat.
 A view written without the output load, with each clock-to-output table shifted to the shortest arrival and each hold
 check to its derated margin reads within -3.5 to +2.5 ps of flat on every class, but it reads setup at FF 5 to 46 ps
 optimistic on the slice outputs, and the views in the hand-off are written as they are for A0, whose flow scripts stay

@@ -29,3 +29,7 @@ hold check to its derated margin, read within -3.5 to +2.5 ps of flat on every c
 but it read setup at FF 5 to 46 ps optimistic on the slice outputs. The views were not changed: they are written by A0's
 flow script, which stays as released, and flat timing is the check of hold across the hierarchy. The slow and typical
 views, setup at SS, A0 and a view written in OpenROAD were not probed.
+
+The same probes were run again on the fourth attempt's sign-offs and views (runs/306 and 307, inputs linked from
+``build/``, 4 min 33 s): every class's difference and each cause's share came out within 0.6 ps of runs/304's (scan in
++14.68 ps against +14.13 ps, the rest within 0.01 ps), and the integration notes give that table.
