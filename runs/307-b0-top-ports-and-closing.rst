@@ -50,7 +50,7 @@ and closing round were run again (``B0_RESUME=3``).
 Rounds
 ------
 
-Both levels' scripts ran in the main checkout on eight threads. The two routed rounds (``eco/b0.sh csb_top eco``,
+The top's rounds ran in the main checkout on eight threads. The two routed rounds (``eco/b0.sh csb_top eco``,
 12:33 to 13:19 UTC) read exactly as the first two rounds of runs/304, against the new slice views:
 
 .. list-table::
