@@ -14,8 +14,9 @@ port groups on all four edges.
 ## Status
 
 A0 of both levels is signed off (release 1.0, below). B0 is not signed off: after its fourth attempt (runs/306 and
-runs/307, the ECO scripts of commit `3bc791d`), the only checks that fail are the slice's transition check on its frozen
-gated clock pins, a `tool:` row, and the top's levels check, which follows from it. Release 1.1 has not been run, so
+runs/307, the ECO scripts of commit `3bc791d`), the only sign-off checks still open are the slice's transition check on its
+frozen gated clock pins, a `tool:` row, and the top's levels check, which follows from it; flat timing, the stand-in
+for the first, fails on two of those clock pins in each slice. Release 1.1 has not been run, so
 the B0 figures below come from the sign-off runs of runs/306 and 307, not from a release run; `make signoff` builds
 this attempt from a clean checkout. `make handoff-views HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from
 these sign-offs (PASS, 13 files a level, the manifests carrying OPEN).
