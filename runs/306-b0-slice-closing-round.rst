@@ -127,12 +127,14 @@ Still open
 ----------
 
 Two clock pins, ``clkbuf_gate_303/A`` (151.8 ps) and ``clkbuf_gate_302/A`` (151.2 ps), lie over A0's 150 ps, both on
-``g_context[39].u_context.fields_clk``. A comparison of the clock nets' wires round by round (OpenSTA and odb sessions
-in a scratch folder, not committed) found that net's wire identical in A0 and in every B0 round: its load rose by
-0.71 fF (coupling up from 14.08 to 15.08 fF) because round 1's slew buffers and repeaters were routed on the next
-track beside it on M4 to M6 (``net9708`` from ``load_slew9715`` 0.60 fF, ``net9988`` from ``wire9995`` 0.43 fF, and
-four smaller ones). Restoring A0's wires on the 61 clock nets that B0's router moved (in a copy) left those two pins at
-151.7 and 151.0 ps and added 774 router check violations against B0's signal wires, so it was not taken further. The
+``g_context[39].u_context.fields_clk`` (148.1 and 147.5 ps in A0). The probes in ``scripts/probes/clock_wires``
+compare the clock nets' wires and the net's parasitics between A0 and B0. B0's rounds changed the wires of 61 clock
+nets with unchanged pins (54 after round 1), and this net is not among them: its wire is A0's. Its load rose by 0.71 fF,
+its coupling from 14.08 to 15.08 fF, because round 1's slew buffers and repeaters were routed on the next track beside
+it (``net9708`` from ``load_slew9715`` 0.60 fF, ``net9988`` from ``wire9995`` 0.43 fF, and five smaller ones; in all
+62 neighbours rose by 2.73 fF and 86 fell by 1.73 fF). Restoring A0's wires on the 61 clock nets that B0's router moved, in a copy with a scratch script that is not
+committed, left those two pins at 151.7 and 151.0 ps and added 774 violations of the router's own check against B0's
+signal wires, so it was not taken further. The
 pins stay in the ``tool:`` row, whose stand-in, flat timing with clock pins held to 150 ps, fails on them (runs/307).
 Keeping the new wires one track away from frozen clock trunks would need the routed rounds to run again, and was not
 done in this attempt.
