@@ -1,22 +1,10 @@
 # Slice alone at FF: hold margin at each input, clock to output arrival at each output
 #   VIEW_HOLD_INPUTS=... [VIEW_HOLD_DERATE=1] sta -no_splash -exit scripts/probes/view_hold/margins.tcl
-set repository [file normalize [file join [file dirname [info script]] .. .. ..]]
-source $repository/scripts/sta_session.tcl
-set inputs $::env(VIEW_HOLD_INPUTS)
-set out build/checks/view_hold
-if {[info exists ::env(VIEW_HOLD_OUT)]} {
-    set out $::env(VIEW_HOLD_OUT)
-}
+source [file join [file dirname [info script]] inputs.tcl]
 set derate [expr {[info exists ::env(VIEW_HOLD_DERATE)] && $::env(VIEW_HOLD_DERATE)}]
 set kind [expr {$derate ? "derated" : "plain"}]
 
-read_asap7_corner FF
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-read_liberty $libraries/fakeregfile_128x64.lib
-read_liberty $libraries/fakeregfile_32x46.lib
-read_verilog $inputs/signoff_csb_slice_b0/layout/final.v
-link_design csb_slice
-read_spef $inputs/signoff_csb_slice_b0/parasitics/FF.spef
+read_slice_fast
 
 # The view's constraints with no output load and no uncertainty, and every
 # input delay taken from the clock edge itself, so that a path's slack is the

@@ -1,12 +1,6 @@
 # Top at FF in func, worst hold path per slice boundary class, slices flat or as a view
 #   VIEW_HOLD_INPUTS=... VIEW_HOLD_VIEW=b0|flat|va_noload|vb_min|ve_full sta -no_splash -exit scripts/probes/view_hold/top_hold.tcl
-set repository [file normalize [file join [file dirname [info script]] .. .. ..]]
-source $repository/scripts/sta_session.tcl
-set inputs $::env(VIEW_HOLD_INPUTS)
-set out build/checks/view_hold
-if {[info exists ::env(VIEW_HOLD_OUT)]} {
-    set out $::env(VIEW_HOLD_OUT)
-}
+source [file join [file dirname [info script]] inputs.tcl]
 set view b0
 if {[info exists ::env(VIEW_HOLD_VIEW)]} {
     set view $::env(VIEW_HOLD_VIEW)

@@ -1,20 +1,8 @@
 # Slice view at FF as the B0 flow writes it, less the view SDC's output load
 #   VIEW_HOLD_INPUTS=... sta -no_splash -exit scripts/probes/view_hold/write_view.tcl
-set repository [file normalize [file join [file dirname [info script]] .. .. ..]]
-source $repository/scripts/sta_session.tcl
-set inputs $::env(VIEW_HOLD_INPUTS)
-set out build/checks/view_hold
-if {[info exists ::env(VIEW_HOLD_OUT)]} {
-    set out $::env(VIEW_HOLD_OUT)
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
-read_asap7_corner FF
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-read_liberty $libraries/fakeregfile_128x64.lib
-read_liberty $libraries/fakeregfile_32x46.lib
-read_verilog $inputs/signoff_csb_slice_b0/layout/final.v
-link_design csb_slice
-read_spef $inputs/signoff_csb_slice_b0/parasitics/FF.spef
+read_slice_fast
 
 # The 10 fF on every output would be counted into each clock to output
 # table, and the top adds its own load on top of it.
