@@ -102,11 +102,8 @@ proc swappable {inst} {
     if {[$master isBlock] || [$master getType] ne "CORE"} {
         return 0
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 0
-        }
+    if {[eco_drives_clock $inst]} {
+        return 0
     }
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
         if {[llength [get_property $pin clocks]]} {
@@ -114,10 +111,6 @@ proc swappable {inst} {
         }
     }
     return 1
-}
-
-proc worst_pin_slew {net} {
-    return [tcl::mathfunc::max 0.0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
 }
 
 proc hold_slack {inst} {
@@ -156,12 +149,12 @@ proc try_swap {inst reason check} {
     }
     set hold_before [hold_slack $inst]
     set inputs [input_nets $inst]
-    set input_slews [lmap net $inputs {worst_pin_slew $net}]
+    set input_slews [lmap net $inputs {eco_worst_pin_slew $net}]
     replace_cell [get_cells [$inst getName]] [$twin getName]
     set hold_after [hold_slack $inst]
     set kept [expr {$hold_after >= min($hold_floor, $hold_before)}]
     foreach net $inputs before $input_slews {
-        if {[worst_pin_slew $net] > max($slew_limit, $before)} {
+        if {[eco_worst_pin_slew $net] > max($slew_limit, $before)} {
             set kept 0
         }
     }
@@ -183,7 +176,7 @@ proc try_swap {inst reason check} {
 set slew_nets {}
 foreach name [eco_slew_nets] {
     set net [get_nets $name]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL" && [worst_pin_slew $net] > $slew_target} {
+    if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL" && [eco_worst_pin_slew $net] > $slew_target} {
         lappend slew_nets $net
     }
 }
@@ -198,7 +191,7 @@ set_max_transition $slew_limit [current_design]
 utl::info FLW 980 "b0: [llength $slew_nets] signal nets over $slew_target ps at SS"
 set changed_nets {}
 foreach net $slew_nets {
-    set before [worst_pin_slew $net]
+    set before [eco_worst_pin_slew $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
         utl::warn FLW 981 "b0: [get_full_name $net] has no single driving cell, left at [format %.1f $before] ps"
@@ -209,12 +202,12 @@ foreach net $slew_nets {
         utl::warn FLW 981 "b0: [get_full_name $net] is driven by [$inst getName] ([[$inst getMaster] getName]), which is not swapped, left at [format %.1f $before] ps"
         continue
     }
-    while {[worst_pin_slew $net] > $slew_target} {
+    while {[eco_worst_pin_slew $net] > $slew_target} {
         if {![try_swap $inst "slew [get_full_name $net]" {}]} {
             break
         }
     }
-    set after [worst_pin_slew $net]
+    set after [eco_worst_pin_slew $net]
     lappend changed_nets [get_full_name $net]
     utl::info FLW 982 [format "b0: %s %.1f -> %.1f ps, driver %s %s" [get_full_name $net] $before $after \
         [$inst getName] [[$inst getMaster] getName]]
@@ -290,7 +283,7 @@ foreach swap $swaps {
     foreach pin [get_pins -of_objects [get_cells [lindex $swap 0]]] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
-            dict set nets [get_full_name $net] [format %.2f [worst_pin_slew $net]]
+            dict set nets [get_full_name $net] [format %.2f [eco_worst_pin_slew $net]]
         }
     }
 }

@@ -73,7 +73,7 @@ foreach line [split [read $stream] "\n"] {
     if {$net eq ""} {
         miss "net $name of the round is not in the final database"
     }
-    set signoff [tcl::mathfunc::max 0.0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+    set signoff [eco_worst_pin_slew $net]
     set difference [expr {abs($signoff - $session)}]
     set worst_difference [expr {max($worst_difference, $difference)}]
     puts [format "b0 closing check: %-40s session %6.2f ps, sign-off extraction %6.2f ps" $name $session $signoff]

@@ -288,3 +288,19 @@ proc eco_wires_changed {block wires} {
     }
     return $changed
 }
+
+# Worst transition over a net's pins, 0 for a net without pins
+proc eco_worst_pin_slew {net} {
+    return [tcl::mathfunc::max 0.0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+}
+
+# Whether an instance drives a clock net, which B0 keeps frozen
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}

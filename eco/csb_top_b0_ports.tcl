@@ -44,10 +44,6 @@ set port_target 97.0
 set stack_setup 20.0
 set first_master BUFx12_ASAP7_75t_L
 
-proc worst_pin_slew {net} {
-    return [tcl::mathfunc::max 0.0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
-}
-
 proc is_buffer {cell} {
     return [regexp {^(BUF|HB)} [get_property $cell ref_name]]
 }
@@ -139,7 +135,7 @@ foreach port [get_ports -filter "direction == input"] {
         set walk [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
     set setup [get_property $net_first_load slack_max]
-    if {[worst_pin_slew $net] <= $port_target && !([llength $stacked] && $setup < $stack_setup)} {
+    if {[eco_worst_pin_slew $net] <= $port_target && !([llength $stacked] && $setup < $stack_setup)} {
         continue
     }
     set reuse ""
@@ -302,14 +298,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
-    set clock_driver 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set clock_driver 1
-        }
-    }
     # The clock trees are frozen, so their cells are never moved aside.
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || $clock_driver
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [eco_drives_clock $inst]
             || ![dict exists $cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
         lappend fixed $entry
     } else {
