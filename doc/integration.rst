@@ -180,9 +180,11 @@ The behaviour at the ports is that of *Lyndon-CSB interface*, section "Resets":
        every slice is out of reset. Core registers may answer ``CORE_RESET`` until ``CORE_STATUS`` bit 0 rises, at most
        100 ns after ``rst_n`` rises
    * - ``ring_rst_n`` alone
-     - ring nodes and ring-side registers are cleared, and flits in flight are lost. Events, opens, records and core
-       counters are not affected. A core write under way may or may not take effect
-     - ``ring_in_ready`` is 0 until the first node is out of reset, and the next flit is a header
+     - every ring node, ``SCRATCH`` and the frame state are cleared, and flits in flight are lost. ``CORE_STATUS`` is
+       not cleared: it follows the core, and core accesses after the ring reset are answered as before it. Events,
+       opens, records and core counters are not affected. A core write under way may or may not take effect
+     - ``ring_in_ready`` is 0 until the first node is out of reset, and the next flit is a header. ``ring_out_valid`` is
+       0 from the assertion until the last node is out of reset
 
 The interface gives no separate rule for both resets together, and each domain then behaves as in its own row. Every
 bench run starts that way, with both resets falling at 0.1 ns (*Lyndon-CSB testbench*, section "Stimulus"). A request

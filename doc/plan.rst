@@ -302,19 +302,13 @@ Top
 Reopen guard
 ~~~~~~~~~~~~
 
-A context may be reopened only ``REOPEN_GUARD`` (16) cycles after its record has left (*Lyndon-CSB interface*,
-section "The upstream contract"). The guard must let every stale event reach its slice no later than the reopen. Take a
-stale ack accepted at edge 0, the edge at which its message's record leaves, which is the latest that the contract
-allows. It waits at most 8 cycles in ingress, because at most one entry is ahead of it in its skid buffer and each waits
-out at most three other streams. An ack then needs 3 edges and its spine stages to reach the slice input register, and
-an open accepted at edge G needs 2 edges and its spine stages. The stale ack therefore arrives no later than the open
-when G is at least 9 plus the ack path's spine stages less the open path's. The latency budget allows four spine stages
-at most, so the guard needs 13 cycles at worst, and 16 leaves 3. An event and an open that reach the slice in the same
-cycle are safe, since the event is checked against the context as it was before the open.
-
-The bound holds only while at most one event waits ahead of another in its stream. Each further entry queued on the way,
-for example to cover the ready round trip between the north registers and the arbiters at the spine centre, adds up to
-four cycles, and the guard must then be derived again.
+A context may be reopened only once ``REOPEN_GUARD`` (16) cycles have passed since the later of its record's transfer
+and the acceptance of its message's last event, duplicates included (*Lyndon-CSB interface*, section "The upstream
+contract", rule 1). The guard must let every stale event reach its slice no later than the reopen. An event and an open
+that reach the slice in the same cycle are safe, since the event is checked against the context as it was before the
+open. *Top latency and reopen guard*, section "Reopen guard", derives the bound from the skid buffers as built: the
+guard needs 13 cycles, and 16 leaves 3. Each further entry queued between a port and the arbiters adds up to four
+cycles, and the guard must then be derived again.
 
 Latency and throughput
 ----------------------
