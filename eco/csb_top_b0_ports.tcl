@@ -9,6 +9,8 @@
 # with 56 ps of hold slack at FF. This round takes out the stacked buffers
 # where hold allows it, puts one buffer with a small input at the legal site
 # nearest each such pin, moving cells aside where it must, and routes it.
+# It does the same at each slice output whose net the slice's view reads
+# over 65 ps at SS (see "first buffers at the slices' outputs").
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] b0_procs.tcl]
@@ -209,6 +211,42 @@ dict for {name entry} $candidates {
 }
 utl::info FLW 972 "b0: [llength $hold_removals] hold buffers on failing setup paths go"
 
+# first buffers at the slices' outputs
+# The top reads each slice output through the slice's timing view, which
+# gives the transition at the pin. Flat timing reads the slice's own output
+# buffer, and the cmpl_data and cmpl_valid buffers stand 30 to 37 um inside
+# the slice from their pins, while the top's first loads lie up to 50 um
+# beyond them: on runs/309, place16092/A on u_slice0/cmpl_data[22] read
+# 74.7 ps through the view and 100.3 ps flat, and flat timing read up to 1.39
+# times the view's transition on the 798 nets that slices drive
+# (scripts/probes/slice_outputs). Each such net whose view transition at SS
+# is over 65 ps (90 ps flat at that ratio) gets a buffer with every top load
+# behind it at the legal site nearest the slice's pin, so that the long top
+# wire is driven by a top cell that both readings time alike. The paths
+# through these nets had 313 ps of setup slack or more on runs/309, and a
+# stage only adds to their hold slack.
+set slice_target 65.0
+set slice_master BUFx8_ASAP7_75t_R
+set slice_nets {}
+foreach pin [get_pins u_slice*/*] {
+    if {[get_property $pin direction] ne "output"} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+        continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+    if {$worst > $slice_target} {
+        lappend slice_nets [list $pin $net $worst [get_property $pin slack_max]]
+    }
+}
+utl::info FLW 966 "b0: [llength $slice_nets] nets driven by a slice over $slice_target ps at SS get a first buffer"
+
 # first buffers
 # Where the chain starts with a buffer of an earlier round, that buffer is
 # the first one, with a smaller input: no stage is added to the path. Other
@@ -235,9 +273,31 @@ foreach entry $first_ports {
     }
     # insert_buffer appends a number to the name; the port net's only load is the first buffer.
     set first [[lindex [[$bterm getNet] getITerms] 0] getInst]
-    lappend first_cells [list [$first getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend first_cells [list [$first getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 2.5]
 }
 utl::info FLW 968 "b0: $reused first buffers from earlier rounds, $index new"
+# A slice pin's buffer may take a free site up to 5 um away before it moves
+# cells aside: its input wire then stays under 1 fF.
+set index 0
+foreach entry $slice_nets {
+    lassign $entry pin net worst slack
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell $slice_master -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list $x $y] -buffer_name ${prefix}slice_$index -net_name ${prefix}slice_net_$index
+    incr index
+    # The slice's pin now drives the new buffer alone.
+    set first ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne [$iterm getInst]} {
+            set first [$other getInst]
+        }
+    }
+    utl::info FLW 967 [format "b0: %s %.1f ps at SS, setup slack %.1f ps, buffer %s" [get_full_name $pin] $worst $slack [$first getName]]
+    lappend first_cells [list [$first getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 5.0]
+}
 eco_summary "ports"
 
 # The buffers that go are taken out, and the first buffers of earlier rounds
@@ -281,7 +341,7 @@ set window_x1 -1e12
 set window_y0 1e12
 set window_y1 -1e12
 foreach entry $first_cells {
-    lassign $entry name x0 y0 x1 y1
+    lassign $entry name x0 y0 x1 y1 radius
     set window_x0 [expr {min($window_x0, $x0 - 20 * $units)}]
     set window_x1 [expr {max($window_x1, $x1 + 20 * $units)}]
     set window_y0 [expr {min($window_y0, $y0 - 20 * $units)}]
@@ -311,9 +371,10 @@ foreach blockage [$block getBlockages] {
     lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Each first buffer takes the free site nearest its pin within 2.5 um;
-# failing that, the nearest site that only movable cells cover, whose cells
-# the legalizer then moves aside. Sites are looked for inside the pin's fence.
+# Each first buffer takes the free site nearest its pin within 2.5 um (5 um
+# at a slice's pin); failing that, the nearest site that only movable cells
+# cover, whose cells the legalizer then moves aside. Sites are looked for
+# inside the pin's fence.
 proc near {boxes x y} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set kept {}
@@ -343,7 +404,7 @@ proc fence_of {x y} {
 set pushed {}
 set placed_firsts {}
 foreach entry $first_cells {
-    lassign $entry name px0 py0 px1 py1
+    lassign $entry name px0 py0 px1 py1 radius
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -375,7 +436,7 @@ foreach entry $first_cells {
                     continue
                 }
                 set cost [expr {abs($x + $width / 2 - $pin_x) + abs($ry0 + $height / 2 - $pin_y)}]
-                if {$cost >= $best_cost || ($pass eq "free" && $cost > 2.5 * $units)} {
+                if {$cost >= $best_cost || ($pass eq "free" && $cost > $radius * $units)} {
                     continue
                 }
                 if {[overlaps $x $ry0 $x1 $y1 $near_fixed] || [overlaps $x $ry0 $x1 $y1 $placed_firsts]} {
