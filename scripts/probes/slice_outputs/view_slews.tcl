@@ -1,0 +1,20 @@
+# The same nets as flat_slews.tcl, read as the top's sign-off reads them: the top's routed database with its
+# extraction, and each slice as its SS timing view (func, the same constraints). One line a load:
+#   SLEW PIN LOAD PS
+# usage, from the repository root:
+#   PROBE_ODB=build/top/results/asap7/csb_top/b0/6_final.odb PROBE_SPEF=build/signoff/csb_top_b0/parasitics/SS.spef \
+#       PROBE_VIEW=build/top/slice_views_b0/csb_slice_slow.lib openroad -no_splash -no_init -exit \
+#       scripts/probes/slice_outputs/view_slews.tcl > view.txt
+source [file join [file dirname [info script]] .. .. sta_session.tcl]
+read_asap7_corner SS
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+read_liberty $::env(PROBE_VIEW)
+read_db $::env(PROBE_ODB)
+read_spef $::env(PROBE_SPEF)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/csb_top.sdc
+read_sdc eco/b0.sdc
+read_sdc eco/csb_top_b0.sdc
+source [file join [file dirname [info script]] loads.tcl]
