@@ -128,12 +128,12 @@ far; the statuses are those of release 1.0 (commit ``2724cdc``, release run 305)
      - A0 is timed with 10 ps hold uncertainty and 100 ps transition before the freeze and repaired until the expected
        B0 changes fit in 5% per level with margin.
      - run record of A0's counts per level before the freeze
-     - covered except for one tool row: B0's fifth attempt (runs/309) fits the budget with the sign-off's count of the
-       slice at 835 (3.16%) and the top at 1,139 (4.43%), meets setup and hold at both levels and in flat timing, and
-       holds every signal pin under 100 ps in both levels' sign-offs. Hold buffers stay under 2.1% of cell area. The
-       slice's sign-off stays open on its frozen gated clock pins (a ``tool:`` row in ``signoff/pending``; its
-       stand-in reads every clock pin at most 145.9 ps against A0's 150 ps), the top's levels check follows from it,
-       and flat timing fails on one top pin at 100.3 ps (``flat_timing_b0``)
+     - covered except for one tool row: B0 fits the budget with the sign-off's count of the slice at 835 (3.16%,
+       fifth attempt, runs/309) and the top at 1,214 (4.72%, sixth attempt, runs/310), meets setup and hold at both
+       levels and in flat timing, and holds every signal pin under 100 ps in both levels' sign-offs and in flat
+       timing. Hold buffers stay under 2.1% of cell area. The slice's sign-off stays open on its frozen gated clock
+       pins (a ``tool:`` row in ``signoff/pending``; its stand-in reads every clock pin at most 145.9 ps against A0's
+       150 ps), and the top's levels check follows from it
    * - S5
      - The top's IR analysis leaves out the slices' current, 8 x (4 x 2.0 + 0.8) = 70.4 mW of SRAM power and about
        208,000 slice cells.

@@ -441,14 +441,13 @@ configurations with the same limits and a frozen table.
 For the chip, B0 keeps A0's outline, pins, supply pins and scan chains, to which its sign-off's frozen check and
 ``checks/eco_targets.tcl`` hold it. Its netlists, parasitics, timing views and constraints are new, and its top is built
 and its sign-off run against the B0 slice views, so the files of one revision must not be mixed with the other's. B0's figures
-are in the README. B0 is not signed off. Its fifth attempt (runs/309) meets setup and hold at both levels and in flat
-timing, and holds every signal pin under 100 ps in both levels' sign-offs. The slice's sign-off stays open on its
-frozen gated clock pins, which the sign-off's timer holds to the signal limit (a ``tool:`` row in the pending list),
-and the top's levels check follows from it; in flat timing every clock pin reads at most 145.9 ps against A0's 150
-ps, and one signal pin of the top, ``place16092/A`` on ``u_slice0/cmpl_data[22]``, reads 100.3 ps, which the top's
-sign-off reads through the slice's view under 100 ps. B0 uses LVT and SLVT cells (19 SLVT cells at the top, two in the slice), so a chip that times ``csb_top`` B0
+are in the README. B0 is not signed off. The slice's fifth attempt (runs/309) and the top's sixth (runs/310) meet
+setup and hold at both levels and in flat timing, and hold every signal pin under 100 ps in both levels' sign-offs and
+in flat timing. The slice's sign-off stays open on its frozen gated clock pins, which the sign-off's timer holds to the
+signal limit (a ``tool:`` row in the pending list), and the top's levels check follows from it; in flat timing every
+clock pin reads at most 145.9 ps against A0's 150 ps. B0 uses LVT and SLVT cells (18 SLVT cells at the top, two in the slice), so a chip that times ``csb_top`` B0
 from its netlist must load the SLVT libraries too. Integration should treat the north placement-ack inputs as the
-block's tightest boundary in either revision: in B0 the ``place*`` inputs have 9.7 ps of setup at SS (runs/309), and the north
+block's tightest boundary in either revision: in B0 the ``place*`` inputs have 8.6 ps of setup at SS (runs/310), and the north
 skid registers are clocked about 50 ps before the budget's reference.
 
 Slice views against flat timing
@@ -571,3 +570,13 @@ check to its derated margin reads within -3.5 to +2.5 ps of flat on every class,
 optimistic on the slice outputs, and the views in the hand-off are written as they are for A0, whose flow scripts stay
 as released. Hold across the hierarchy is therefore judged by flat timing (``make check-flat-timing-b0``), and a chip
 that times ``csb_top`` with the slice views should allow the differences above.
+
+The views also read the transition of a slice output at the top's loads better than flat timing does, by up to 1.39
+times on ``cmpl_data``, ``cmpl_valid`` and ``ring_in_ready``, whose output buffers stand up to 41.5 um inside the slice
+from their pins, and by 1.03 times or less where the buffer stands at its pin (``scripts/probes/slice_outputs`` on the
+sign-offs of runs/309). The view gives the transition at the pin for a lumped load there, while flat timing reads the
+slice's buffer driving its inner wire and the top's wire as one network. A0's ``place16005/A`` (159.5 ps flat) and the
+fifth B0 attempt's ``place16092/A`` (100.3 ps flat, 74.7 ps by the view) are such loads. B0's top therefore puts a
+buffer at each slice pin whose net the view reads over 65 ps (76 nets in runs/310), and flat timing then reads every
+top load of a slice-driven net at 88.1 ps or less. A chip that loads the views should allow that ratio on slice outputs
+that drive long wires.

@@ -218,7 +218,7 @@ register, so its slack belongs to the full cycle rather than to either share. ``
 port-slack``, run in OpenROAD on the A0 top's sign-off of release run 305, the same as run 112's,
 ``build/signoff/csb_top``) gives the worst of each
 group over all eight slices. Setup is at SS and hold at FF, in ``func`` except for the scan pins, which are read in
-``shift``. The B0 column is the same script on the B0 top's sign-off of its fifth attempt (runs/309), with 10 ps of hold
+``shift``. The B0 column is the same script on the B0 top's sign-off of its sixth attempt (runs/310), with 10 ps of hold
 uncertainty and the slice's B0 views.
 
 .. list-table::
@@ -233,47 +233,47 @@ uncertainty and the slice's B0 views.
      - +295.9 ps
      - +53.0 ps
      - inbound spine register to ``u_slice3``
-     - +310.0 / +50.7 ps
+     - +307.7 / +49.9 ps
    * - ``place_valid``, ``place_data``
      - +388.3 ps
      - +57.5 ps
      - arbiter register to ``u_slice4``
-     - +398.9 / +51.2 ps
+     - +397.1 / +52.2 ps
    * - ``open_valid``, ``open_data``
      - +199.8 ps
      - +44.3 ps
      - ``u_open_stage`` to ``u_slice7``
-     - +201.6 / +41.3 ps
+     - +201.2 / +40.5 ps
    * - ``cmpl_ready``, ``poison_ready``
      - +103.7 ps
      - +102.8 ps
      - outbound stage's ready flop to ``u_slice0``
-     - +61.0 / +99.6 ps
+     - +59.5 / +99.6 ps
    * - ``verify_ready``, ``place_ready``, ``open_ready``
      - +242.4 ps
      - +91.0 ps
      - ``u_slice7`` to ``u_ingress.slice_up[7]``
-     - +242.1 / +86.3 ps
+     - +239.9 / +86.2 ps
    * - ``cmpl_valid``, ``cmpl_data``
      - +194.3 ps
      - +56.5 ps
      - ``u_slice0`` to the outbound stage's ready flop
-     - +206.3 / +51.4 ps
+     - +209.2 / +51.1 ps
    * - ``poison_valid``, ``poison_data``
      - +341.0 ps
      - +34.3 ps
      - ``u_slice4`` to the outbound stage's ready flop
-     - +335.4 / +30.3 ps
+     - +339.3 / +28.2 ps
    * - ring pins, in and out
      - +5,181.8 ps
      - +119.6 ps
      - ``u_slice7`` to the ``ring_out_valid`` port
-     - +5,179.3 / +117.0 ps (in +8,440.0 ps)
+     - +5,176.5 / +118.3 ps (in +8,440.2 ps)
    * - ``scan_in``, ``scan_out`` (``shift``)
      - +4,545.3 ps
      - +139.5 ps
      - ``u_slice2`` chain 0 to its chain 1
-     - +4,557.8 / +132.0 ps
+     - +4,557.9 / +131.8 ps
 
 Ports without a clock
 ---------------------

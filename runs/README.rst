@@ -307,3 +307,14 @@ typical-only Liberty with a 10% derate, so it is an estimate. A dash is a figure
      - -
      - 0
      - slice 835 changes (3.16%), top 1,139 changes (4.43%)
+   * - 310
+     - top
+     - B0 sixth attempt at the top: a buffer at each slice pin whose net the view reads over 65 ps (76 nets), since
+       flat timing reads up to 1.39 times the view where the slice's output buffer stands far from its pin; top SIGNOFF
+       OPEN on levels alone; flat timing B0 passes
+     - +8.6 ps (flat +5.5 ps)
+     - 0
+     - +6.4 ps (flat +4.1 ps)
+     - -
+     - 0
+     - 1,214 changes (4.72%), 1,131 distinct

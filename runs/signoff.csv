@@ -54,22 +54,22 @@ csb_top,setup_slack_ns,0.009089
 csb_top,synth_cells,15646
 csb_top,timed_endpoints,18220
 csb_top,wire_length_um,371287
-csb_top_b0,b0_changes,1139
+csb_top_b0,b0_changes,1214
 csb_top_b0,bench_completion_latency_cycles,11
 csb_top_b0,bench_cycles,3255
 csb_top_b0,bench_mixed_end_ns,2925
 csb_top_b0,bench_mixed_start_ns,1249
 csb_top_b0,bench_slice_gbps,604.9
-csb_top_b0,cell_area_um2,3637.81
+csb_top_b0,cell_area_um2,3651.11
 csb_top_b0,core_area_um2,129250
 csb_top_b0,die_area_um2,130906
 csb_top_b0,excepted_endpoints,284
 csb_top_b0,exceptions,8
-csb_top_b0,hold_slack_ns,0.008573
+csb_top_b0,hold_slack_ns,0.006447
 csb_top_b0,max_delays_ns,1.111
 csb_top_b0,period_ns,1.111
-csb_top_b0,power_mw,337.024
-csb_top_b0,setup_slack_ns,0.009683
+csb_top_b0,power_mw,337.023
+csb_top_b0,setup_slack_ns,0.008588
 csb_top_b0,synth_cells,15646
 csb_top_b0,timed_endpoints,18220
-csb_top_b0,wire_length_um,372854
+csb_top_b0,wire_length_um,372977

@@ -8,26 +8,25 @@ and eight copies of a hardened slice (`csb_slice`), with 40 register-file macros
 
 ![csb_top, revision B0, routed](doc/images/csb_top_b0.png)
 
-The top's B0 of the fifth attempt (runs/309), M2 to M6 (`scripts/layout_image.py`): eight slices in two rows on the spine, the
+The top's B0 of the sixth attempt (runs/310), M2 to M6 (`scripts/layout_image.py`): eight slices in two rows on the spine, the
 port groups on all four edges.
 
 ## Status
 
 A0 passes the sign-off command at both levels (release 1.0, below) and is not signed off, because flat timing across
-the hierarchy fails on one pin (`place16005/A`, 159.5 ps against 150 ps). B0 is not signed off: after its fifth
-attempt (runs/309, the ECO scripts of commit `3957664`), the only sign-off checks still open are the slice's
-transition check on its frozen gated clock pins, a `tool:` row, and the top's levels check, which follows from it.
-Flat timing of B0 now holds every clock pin under A0's 150 ps (worst 145.9 ps) and fails on one signal pin of the
-top, `place16092/A` at 100.3 ps, the first top repeater on `u_slice0/cmpl_data[22]`, which the top's sign-off reads
-through the slice's view under 100 ps. Release 1.1 has not been run, so the B0 figures below come from the sign-off
-runs of runs/309, not from a release run; `make signoff` builds this attempt from a clean checkout. `make handoff-views
-HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from these sign-offs (PASS, 13 files a level, the
-manifests carrying OPEN).
+the hierarchy fails on one pin (`place16005/A`, 159.5 ps against 150 ps). B0 is not signed off: the slice's fifth
+attempt (runs/309, the ECO scripts of commit `3957664`) and the top's sixth (runs/310, the top's port round of commit
+`79029a4`) leave open only the slice's transition check on its frozen gated clock pins, a `tool:` row, and the top's
+levels check, which follows from it. Flat timing of B0 passes: setup and hold met, no signal pin over 100 ps and
+every clock pin under A0's 150 ps (worst 145.9 ps). Release 1.1 has not been run, so the B0 figures below come from
+the sign-off runs of runs/309 (slice) and 310 (top), not from a release run; `make signoff` builds this attempt from a
+clean checkout. `make handoff-views HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from these sign-offs (PASS,
+13 files a level, the manifests carrying OPEN).
 
-| level | B0 sign-off, fifth attempt (runs/309) |
+| level | B0 sign-off |
 |---|---|
-| `csb_slice` | SIGNOFF OPEN, 28 checks passed; open: electrical, whose only pins over 100 ps are 291 clock pins of the gated context clocks, at most 145.9 ps (`tool:` row) |
-| `csb_top` | SIGNOFF OPEN, 29 checks passed; open: levels alone, which follows from the slice's row |
+| `csb_slice` | fifth attempt (runs/309): SIGNOFF OPEN, 28 checks passed; open: electrical, whose only pins over 100 ps are 291 clock pins of the gated context clocks, at most 145.9 ps (`tool:` row) |
+| `csb_top` | sixth attempt (runs/310): SIGNOFF OPEN, 29 checks passed; open: levels alone, which follows from the slice's row |
 
 The fourth attempt (runs/306 and 307) added to each level a closing round that only swaps cells to their LVT or SLVT
 twins, which have the same size and pin shapes (`scripts/probes/vt_twins.tcl`), timed on the sign-off's own
@@ -38,14 +37,18 @@ the closing round. The north edge before and after is drawn in `doc/images/csb_t
 `doc/images/csb_top_b0_north_307.png` (runs/307). The fifth attempt adds to the slice, ahead of its closing round, a
 clock-neighbour round (`eco/b0_clock_neighbours.tcl`): the signal nets whose coupling to a clock net with a pin over
 148 ps had risen from A0's extraction are rerouted at double spacing on M4 to M7. It took the slice's worst clock pin
-from 151.8 to 145.9 ps; the top ran again against the slice's new views.
+from 151.8 to 145.9 ps; the top ran again against the slice's new views. The sixth attempt changes only the top's port
+round: it puts a buffer at each slice output pin whose net the slice's view reads over 65 ps (76 nets). Flat timing
+reads up to 1.39 times the view's transition on slice outputs whose buffers stand far inside the slice from their pins
+(`scripts/probes/slice_outputs`), and the fifth attempt's `place16092/A` had read 100.3 ps flat against 74.7 ps by
+the view; with the buffers, no top load of a slice-driven net reads over 88.1 ps flat.
 
 **Closed.** A0's sign-off command at both levels: SIGNOFF PASS under the release bars (runs/305); A0 is not signed
-off while its flat timing fails (below). In B0 (runs/309) both levels meet setup at SS with TNS 0 and hold at FF with
+off while its flat timing fails (below). In B0 (slice runs/309, top runs/310) both levels meet setup at SS with TNS 0 and hold at FF with
 10 ps of uncertainty in both modes, hold every signal pin under 100 ps in their own sign-offs, keep their outlines,
 pins, clock trees and grids, fit the change budget, and pass DRC, LVS, IR, the scan shift simulation, the
-four-state check and the project's targets check. Flat timing of B0 meets setup and hold and holds every clock pin under A0's
-150 ps.
+four-state check and the project's targets check. Flat timing of B0 passes: setup +5.5 ps, hold +4.1 ps, no signal pin
+over 100 ps and every clock pin under A0's 150 ps (runs/310).
 
 **Open** (each in `signoff/pending` with its attempts and best figure):
 
@@ -53,10 +56,8 @@ four-state check and the project's targets check. Flat timing of B0 meets setup 
   (a `tool:` row: `scripts/probes/slew_limit_paths.tcl`, run again on 2026-12-26 with OpenSTA 3.1.0 under signoff
   1.6d, still holds a clock pin to 100 ps). Its stand-in, flat timing with signal pins held to 100 ps and clock pins
   to A0's 150 ps, reads every clock pin of the slices at most 145.9 ps (`clkbuf_gate_303/A`, 148.1 ps in A0) and no
-  signal pin of the slices over 100 ps (runs/309).
+  signal pin over 100 ps (runs/310).
 - The top's B0 levels check, which passes only once the slice's B0 sign-off passes.
-- Flat timing B0: one signal pin of the top, `place16092/A` at 100.3 ps at SS, the first top repeater on
-  `u_slice0/cmpl_data[22]`; the top's sign-off reads that net through the slice's timing view under 100 ps.
 - Flat timing A0: one pin's transition (`place16005/A`, 159.5 ps against 150 ps).
 
 ## Release 1.0
@@ -95,29 +96,30 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 
 ## Targets and results
 
-A0's figures come from the release run on `2724cdc` (runs/305) and B0's from its fifth attempt (runs/309, ECO
-scripts of `3957664`), unless a row names another run. A0 is timed with 5 ps of
+A0's figures come from the release run on `2724cdc` (runs/305), B0's slice figures from its fifth attempt (runs/309,
+ECO scripts of `3957664`) and B0's top figures from its sixth (runs/310, the top's port round of `79029a4`), unless a
+row names another run. A0 is timed with 5 ps of
 hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on signal nets.
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
 | core clock at SS, slice | 1.111 ns, setup WNS >= 0, TNS 0 | +19.9 ps, TNS 0 | +3.4 ps, TNS 0 | runs/305, 309 |
-| core clock at SS, top | 1.111 ns, setup WNS >= 0, TNS 0 | +9.1 ps, TNS 0 (`place2_valid` to `place_taken[2]`) | +9.7 ps, TNS 0 (`place2_data[9]` into the north skid of stream 2) | runs/305, 309 |
+| core clock at SS, top | 1.111 ns, setup WNS >= 0, TNS 0 | +9.1 ps, TNS 0 (`place2_valid` to `place_taken[2]`) | +8.6 ps, TNS 0 (`place2_data[18]` into the north skid of stream 2) | runs/305, 310 |
 | hold at FF, slice | >= 0 | +8.5 ps in `func` and `shift` | +5.4 ps in `func` and `shift` | runs/305, 309 |
-| hold at FF, top | >= 0 | +9.3 ps in `func` and `shift` | +8.6 ps in `func` and `shift` | runs/305, 309 |
-| flat timing across the hierarchy | setup and hold >= 0, transition limit | FAIL on one pin: setup +5.0 ps, hold +3.9 ps in `func` and `shift`, but `place16005/A` (the first top repeater on `u_slice0/cmpl_data[4]`) at 159.5 ps against 150 ps, which the top's sign-off reads through the slice's view at under 148.2 ps | FAIL on one pin: setup +3.9 ps at SS, hold +5.3 ps in `func` and `shift`, every clock pin under A0's 150 ps (worst 145.9 ps), but `place16092/A` (the first top repeater on `u_slice0/cmpl_data[22]`) at 100.3 ps against 100 ps | runs/305 (`make checks`), runs/309 (`make check-flat-timing-b0`) |
+| hold at FF, top | >= 0 | +9.3 ps in `func` and `shift` | +6.4 ps in `func` and `shift` | runs/305, 310 |
+| flat timing across the hierarchy | setup and hold >= 0, transition limit | FAIL on one pin: setup +5.0 ps, hold +3.9 ps in `func` and `shift`, but `place16005/A` (the first top repeater on `u_slice0/cmpl_data[4]`) at 159.5 ps against 150 ps, which the top's sign-off reads through the slice's view at under 148.2 ps | PASS: setup +5.5 ps at SS, hold +4.1 ps in `func` and `shift`, no signal pin over 100 ps, every clock pin under A0's 150 ps (worst 145.9 ps) | runs/305 (`make checks`), runs/310 (`make check-flat-timing-b0`) |
 | transition at SS, slice | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.1 ps | no signal pin over 100 ps (worst 99.5 ps); 291 frozen clock pins at up to 145.9 ps | runs/305, 309 |
-| transition at SS, top | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.2 ps | no pin over 100 ps, worst 99.8 ps at the `cmpl1_data[42]` output port | runs/305, 309 |
-| DRC, LVS, router markers | clean | 0, pass, 0 at both levels | 0, pass, 0 at both levels | runs/305, 309 |
-| port skew at SS | 5% of the period (55.6 ps) | slice 32.3 ps, top 43.5 ps | slice 33.0 ps, top 45.5 ps | runs/305, 309 |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) with the slices' power | slice 0.54% (3.77 mV), top 0.83% (5.83 mV) | runs/305, 309 |
-| power at the sustained workload | (reported) | slice 40.81 mW, top 336.66 mW with the eight slices | slice 40.84 mW, top 337.02 mW | runs/305, 309 |
+| transition at SS, top | A0 150 ps; B0 100 ps on signal nets | 0 pins over, worst 148.2 ps | no pin over 100 ps, worst 99.8 ps at the `cmpl1_data[42]` output port | runs/305, 310 |
+| DRC, LVS, router markers | clean | 0, pass, 0 at both levels | 0, pass, 0 at both levels | runs/305, 309, 310 |
+| port skew at SS | 5% of the period (55.6 ps) | slice 32.3 ps, top 43.5 ps | slice 33.0 ps, top 43.5 ps | runs/305, 309, 310 |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) with the slices' power | slice 0.54% (3.77 mV), top 0.83% (5.82 mV) | runs/305, 309, 310 |
+| power at the sustained workload | (reported) | slice 40.81 mW, top 336.66 mW with the eight slices | slice 40.84 mW, top 337.02 mW | runs/305, 309, 310 |
 | outline | frozen at RTL freeze: slice 8,816 um2, top 130,910 um2 | 8,815.6 and 130,906.2 um2 | the same | runs/305, `2724cdc` |
-| ECO changes | B0: at most 5% of A0's instances (slice 1,320, top 1,285) | - | as the sign-off counts: slice 835 (3.16%: 581 added, 166 resized, 88 moved), top 1,139 (4.43%: 810 added, 212 resized, 111 moved, 6 removed); distinct changed cells (`checks/eco_targets.tcl`): slice 747, top 1,056, where the sign-off counts a resized cell that also moved twice | runs/309 |
-| hold buffers | at most 8% of cell area per level | slice 1.91%, top 1.87% | A0 and B0 together: slice 2.01%, top 1.92% | runs/305 (`make check-targets`), runs/309 (`checks/eco_targets.tcl`) |
-| SLVT share | at most 25% per level | 0% at both levels | slice 2 cells, top 19 cells (0.07%) | runs/305, 309 |
-| scan | full scan, every chain shifts | slice 4 chains of 1,329 flops; top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each; shift simulation passes | the same chains; shift simulation passes at both levels | runs/305 (`make check-scan`), runs/309 |
-| four-state after reset | no X at the ports | pass on the top's RTL and on both levels' sign-off netlists | pass on both levels' sign-off netlists | runs/305 (`make check-four-state`), runs/309 |
+| ECO changes | B0: at most 5% of A0's instances (slice 1,320, top 1,285) | - | as the sign-off counts: slice 835 (3.16%: 581 added, 166 resized, 88 moved), top 1,214 (4.72%: 886 added, 211 resized, 111 moved, 6 removed); distinct changed cells (`checks/eco_targets.tcl`): slice 747, top 1,131, where the sign-off counts a resized cell that also moved twice | runs/309, 310 |
+| hold buffers | at most 8% of cell area per level | slice 1.91%, top 1.87% | A0 and B0 together: slice 2.01%, top 1.91% | runs/305 (`make check-targets`), runs/309, 310 (`checks/eco_targets.tcl`) |
+| SLVT share | at most 25% per level | 0% at both levels | slice 2 cells, top 18 cells (0.07%) | runs/305, 309, 310 |
+| scan | full scan, every chain shifts | slice 4 chains of 1,329 flops; top 8 chains of 5,815 to 5,817 elements with 7 lockup latches each; shift simulation passes | the same chains; shift simulation passes at both levels | runs/305 (`make check-scan`), runs/309, 310 |
+| four-state after reset | no X at the ports | pass on the top's RTL and on both levels' sign-off netlists | pass on both levels' sign-off netlists | runs/305 (`make check-four-state`), runs/309, 310 |
 | one slice, minimum-size packets | >= 400 Gb/s | 604.9 Gb/s (one message per cycle on one connection) | same RTL | runs/305 (sign-off bench), `2724cdc` |
 | last event to completion, uncontended | <= 14 cycles | 11 cycles | same RTL | runs/305 (sign-off bench), `2724cdc` |
 | coverage and mutants | 100% lines and branches at freeze; 85% of 30, 70% of 20 in control | 100% and 100%; slice 90% and 95%, top 30 of 30 and 18 of 20 (survivors 99 and 100 in `doc/testbench.rst`) | same RTL | runs/305, `2724cdc` |
@@ -126,23 +128,23 @@ hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on sign
 | top shape, slice channels | near 2:1, <= 12 um | 507.7 x 257.9 um (1.97), channels 9.882 and 11.610 um | frozen | runs/106, `8b4dabf` |
 | routing layers | slice M1 to M6, top M1 to M7 | held by the floorplan checks and the sign-off's routing check | the same | runs/305, `2724cdc` |
 | contexts per slice (`CONTEXTS`) | 128; 64 to 128 accepted | 67, set after the first synthesis | same RTL | runs/305, `2724cdc` |
-| cells per slice, top | about 26,000 and 12,000 | slice 22,292 synthesized, 26,407 placed; top 15,646 synthesized, 25,710 placed | slice 26,988, top 26,514 placed | runs/305, 309 |
+| cells per slice, top | about 26,000 and 12,000 | slice 22,292 synthesized, 26,407 placed; top 15,646 synthesized, 25,710 placed | slice 26,988, top 26,590 placed | runs/305, 309, 310 |
 
 ### Port budgets at the top
 
 Worst slack at the top's ports per interface, setup at SS and hold at FF in func (scan in shift), from
-`make port-slack` on the A0 top sign-off of the release run (runs/305) and on the B0 top sign-off of its fifth attempt
-(runs/309).
+`make port-slack` on the A0 top sign-off of the release run (runs/305) and on the B0 top sign-off of its sixth attempt
+(runs/310).
 
 | interface | budget | A0 in (setup / hold) | A0 out | B0 in | B0 out |
 |---|---|---|---|---|---|
-| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +168.8 / +28.1 ps | +397.9 / +67.2 ps |
-| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +125.3 / +26.8 ps | +354.7 / +62.8 ps |
-| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | +9.7 / +11.6 ps | +39.2 / +106.0 ps |
-| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +28.0 / +35.0 ps | +250.9 / +60.4 ps |
-| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +64.9 / +26.4 ps | +238.1 / +74.1 ps |
-| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5196.4 / +86.7 ps | +5179.3 / +188.0 ps |
-| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5354.5 / +132.0 ps | +5473.3 / +148.9 ps |
+| verify | 445 ps | +166.8 / +32.3 ps | +386.6 / +69.9 ps | +166.9 / +30.5 ps | +401.3 / +65.2 ps |
+| message open | 500 ps | +156.5 / +34.6 ps | +340.3 / +71.9 ps | +123.3 / +29.2 ps | +358.0 / +60.8 ps |
+| placement acks | 722 ps | +9.1 / +11.0 ps | +33.5 / +111.9 ps | +8.6 / +10.9 ps | +38.1 / +106.6 ps |
+| completions | 555 ps | +41.5 / +33.3 ps | +238.7 / +69.7 ps | +28.5 / +34.5 ps | +250.4 / +60.7 ps |
+| poison | 555 ps | +64.7 / +31.5 ps | +238.2 / +80.7 ps | +64.8 / +26.2 ps | +238.2 / +74.1 ps |
+| ring | 4 ns | +5229.3 / +93.1 ps | +5181.8 / +192.7 ps | +5196.4 / +86.8 ps | +5176.5 / +188.1 ps |
+| scan (shift) | 4 ns | +5369.6 / +139.5 ps | +5464.3 / +151.8 ps | +5352.9 / +131.8 ps | +5473.3 / +149.0 ps |
 
 ## Layout of the repository
 
