@@ -214,17 +214,17 @@ utl::info FLW 972 "b0: [llength $hold_removals] hold buffers on failing setup pa
 # first buffers at the slices' outputs
 # The top reads each slice output through the slice's timing view, which
 # gives the transition at the pin. Flat timing reads the slice's own output
-# buffer, and the cmpl_data and cmpl_valid buffers stand 30 to 37 um inside
-# the slice from their pins, while the top's first loads lie up to 50 um
-# beyond them: on runs/309, place16092/A on u_slice0/cmpl_data[22] read
-# 74.7 ps through the view and 100.3 ps flat, and flat timing read up to 1.39
-# times the view's transition on the 798 nets that slices drive
-# (scripts/probes/slice_outputs). Each such net whose view transition at SS
-# is over 65 ps (90 ps flat at that ratio) gets a buffer with every top load
-# behind it at the legal site nearest the slice's pin, so that the long top
-# wire is driven by a top cell that both readings time alike. The paths
-# through these nets had 313 ps of setup slack or more on runs/309, and a
-# stage only adds to their hold slack.
+# buffer, and many cmpl_data buffers and the cmpl_valid and ring_in_ready
+# ones stand 30 to 41.5 um inside the slice from their pins, while the top's
+# first loads lie up to 59 um beyond them: on runs/309, place16092/A on
+# u_slice0/cmpl_data[22] read 74.7 ps through the view and 100.3 ps flat,
+# and flat timing read up to 1.39 times the view's transition on the 798
+# nets that slices drive (scripts/probes/slice_outputs). Each such net whose
+# view transition at SS is over 65 ps (90 ps flat at that ratio) gets a
+# buffer with every top load behind it at the legal site nearest the slice's
+# pin, so that the long top wire is driven by a top cell that both readings
+# time alike. The paths through these nets had 313 ps of setup slack or more
+# on runs/309, and a stage only adds to their hold slack.
 set slice_target 65.0
 set slice_master BUFx8_ASAP7_75t_R
 set slice_nets {}
