@@ -150,3 +150,33 @@ Other checks
 The slice's own B0 checks (its sign-off, four-state, scan shift and targets) are runs/309's, since its database and
 views did not change. The README's picture (``doc/images/csb_top_b0.png``) is drawn from this run's top B0 GDS with
 ``scripts/layout_image.py`` at 640 pixels.
+
+Repeat
+------
+
+Commit ``12a7d3f`` rewrote the new comment of ``eco/csb_top_b0_ports.tcl`` (many ``cmpl_data`` buffers and the
+``cmpl_valid`` and ``ring_in_ready`` ones stand 30 to 41.5 um from their pins, not every ``cmpl_data`` one), which
+changes the round's content stamp. ``B0_RESUME=3 eco/b0.sh csb_top eco`` ran again, 10:26 to 11:08 UTC: its 508
+summary and check lines (``FLW`` messages and the closing check's) are the first run's, and the final database (``a4042465...``),
+netlist (``e33e213c...``) and round 3 database (``38f7f81f...``) are byte for byte the first run's. The merged GDS
+differs only in the date fields of its library and structure headers (``47968ebd...`` against ``14f42dfd...``; the
+same SHA-256 with those fields blanked, by a short Python reader that was not kept). The top's sign-off was run again on
+it (below).
+
+The closing round's transient reading
+-------------------------------------
+
+The closing round's summary after its transition step reads setup -2,043.4 ps and TNS -802,174 ps, and its next summary
++8.1 ps (runs/307, 309 and this run). A probe session (a copy of ``eco/b0_closing.tcl`` up to that summary, run in the
+flow's environment on the routed database and its sign-off extraction; not kept) then searched every endpoint with
+``find_timing_paths -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.1``: 6 endpoints, all
+``u_place_steer.g_stream[0].u_north_skid`` inputs, worst -9.3 ps, the same as at the round's start, while
+``sta::worst_slack_cmd`` and ``total_negative_slack_cmd`` in the same session still read -2,043.4 ps and -802,174 ps.
+The figure is therefore not a timed path; it comes from the timer's running worst-slack figures after the transition
+step's ``replace_cell`` swaps and undos. The round's decisions use path searches and pin slacks, and its check compares
+the swapped nets with the sign-off's extraction.
+
+The top's sign-off on the repeated database, ``signoff run signoff/csb_top_b0.toml -j 8 --record --out
+build/signoff/csb_top_b0`` at ``5e2ab0d``, 11:08 to 12:05 UTC: **SIGNOFF OPEN csb_top_b0, 29 passed; open: levels**,
+with every figure of the table above; its record left ``runs/signoff.csv`` unchanged. ``make check-flat-timing-b0`` on
+its files printed the same five lines as above (PASS, 15 min 46 s). The hand-off folders were assembled again from it.
