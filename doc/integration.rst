@@ -571,12 +571,14 @@ optimistic on the slice outputs, and the views in the hand-off are written as th
 as released. Hold across the hierarchy is therefore judged by flat timing (``make check-flat-timing-b0``), and a chip
 that times ``csb_top`` with the slice views should allow the differences above.
 
-The views also read the transition of a slice output at the top's loads better than flat timing does, by up to 1.39
-times on ``cmpl_data``, ``cmpl_valid`` and ``ring_in_ready``, whose output buffers stand up to 41.5 um inside the slice
-from their pins, and by 1.03 times or less where the buffer stands at its pin (``scripts/probes/slice_outputs`` on the
-sign-offs of runs/309). The view gives the transition at the pin for a lumped load there, while flat timing reads the
-slice's buffer driving its inner wire and the top's wire as one network. A0's ``place16005/A`` (159.5 ps flat) and the
-fifth B0 attempt's ``place16092/A`` (100.3 ps flat, 74.7 ps by the view) are such loads. B0's top therefore puts a
+The views also read the transition of a slice output at the top's loads better than flat timing does: flat timing
+reads up to 1.39 times the view on ``cmpl_data``, ``cmpl_valid`` and ``ring_in_ready``, whose output buffers stand up to
+41.5 um inside the slice from their pins, 1.22 times on ``poison_data`` (up to 31.3 um), and 1.05 times or less on the
+other ports, whose buffers stand within 13 um of their pins (``scripts/probes/slice_outputs`` on the sign-offs of
+runs/309). The view gives the transition at the pin for a lumped load there, while flat timing reads the slice's
+buffer driving its inner wire and the top's wire as one network. A0's ``place16005/A`` (159.5 ps flat, on
+``cmpl_data[4]``, whose buffer stands 34.7 um from its pin in A0's slice) and the fifth B0 attempt's ``place16092/A``
+(100.3 ps flat, 74.7 ps by the view) are such loads. B0's top therefore puts a
 buffer at each slice pin whose net the view reads over 65 ps (76 nets in runs/310), and flat timing then reads every
 top load of a slice-driven net at 88.1 ps or less. A chip that loads the views should allow that ratio on slice outputs
 that drive long wires.

@@ -16,12 +16,13 @@ port groups on all four edges.
 A0 passes the sign-off command at both levels (release 1.0, below) and is not signed off, because flat timing across
 the hierarchy fails on one pin (`place16005/A`, 159.5 ps against 150 ps). B0 is not signed off: the slice's fifth
 attempt (runs/309, the ECO scripts of commit `3957664`) and the top's sixth (runs/310: the top's port round of commit
-`79029a4`, run again at `12a7d3f` with the same database byte for byte, and signed off at `5e2ab0d`) leave open only the slice's transition check on its frozen gated clock pins, a `tool:` row, and the top's
-levels check, which follows from it. Flat timing of B0 passes: setup and hold met, no signal pin over 100 ps and
-every clock pin under A0's 150 ps (worst 145.9 ps). Release 1.1 has not been run, so the B0 figures below come from
-the sign-off runs of runs/309 (slice) and 310 (top), not from a release run; `make signoff` builds this attempt from a
-clean checkout. `make handoff-views HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from these sign-offs (PASS,
-13 files a level, the manifests carrying OPEN).
+`79029a4`, run again at `12a7d3f` with the same database byte for byte, and signed off at `5e2ab0d`) leave open only
+the slice's transition check on its frozen gated clock pins, a `tool:` row, and the top's levels check, which follows
+from it. Flat timing of B0 passes: setup and hold met, no signal pin over 100 ps and every clock pin under A0's 150 ps
+(worst 145.9 ps). Release 1.1 has not been run, so the B0 figures below come from the sign-off runs of runs/309
+(slice) and 310 (top), not from a release run; `make signoff` builds this attempt from a clean checkout. `make
+handoff-views HANDOFF_REVISIONS=B0` assembled B0's hand-off folders from these sign-offs (PASS, 13 files a level, the
+manifests carrying OPEN).
 
 | level | B0 sign-off |
 |---|---|
@@ -97,9 +98,10 @@ Coverage at that RTL is 100% of lines and 100% of branches (sign-off coverage ch
 ## Targets and results
 
 A0's figures come from the release run on `2724cdc` (runs/305), B0's slice figures from its fifth attempt (runs/309,
-ECO scripts of `3957664`) and B0's top figures from its sixth (runs/310, the top's port round of `79029a4` and `12a7d3f`, whose comment
-change left the database byte for byte the same; sign-off at `5e2ab0d`), unless a row names another run. A0 is timed with 5 ps of
-hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on signal nets.
+ECO scripts of `3957664`) and B0's top figures from its sixth (runs/310, the top's port round of `79029a4` and
+`12a7d3f`, whose comment change left the database byte for byte the same; sign-off at `5e2ab0d`), unless a row names
+another run. A0 is timed with 5 ps of hold uncertainty and a 150 ps transition limit, B0 with 10 ps and 100 ps on
+signal nets.
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
