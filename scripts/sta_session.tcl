@@ -12,6 +12,13 @@ proc read_asap7_corner {tag} {
     }
 }
 
+# The register files, which ship a typical view only; it stands in at every corner.
+proc read_asap7_register_files {} {
+    set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    read_liberty $libraries/fakeregfile_128x64.lib
+    read_liberty $libraries/fakeregfile_32x46.lib
+}
+
 # The worst of the paths that find_timing_paths selects, as one line:
 # SLACK LABEL SLACK_PS FROM TO, or SLACK LABEL none - - where no path is timed.
 proc worst_slack {label side args} {

@@ -2,8 +2,7 @@
 # PROBE_SPEF, func mode with csb_slice.sdc then b0.sdc, propagated clocks. Sourced from the repository root.
 source [file join [file dirname [info script]] .. .. sta_session.tcl]
 read_asap7_corner SS
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+read_asap7_register_files
 read_db $::env(PROBE_ODB)
 read_spef $::env(PROBE_SPEF)
 

@@ -7,8 +7,7 @@
 # Each folder holds layout/final.v and parasitics/SS.spef, as a sign-off run leaves them.
 source [file join [file dirname [info script]] .. .. sta_session.tcl]
 read_asap7_corner SS
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+read_asap7_register_files
 read_verilog $::env(PROBE_SLICE)/layout/final.v
 read_verilog $::env(PROBE_TOP)/layout/final.v
 link_design csb_top
@@ -16,9 +15,4 @@ read_spef $::env(PROBE_TOP)/parasitics/SS.spef
 for {set k 0} {$k < 8} {incr k} {
     read_spef -path u_slice$k $::env(PROBE_SLICE)/parasitics/SS.spef
 }
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source constraints/csb_top.sdc
-source eco/b0.sdc
-source eco/csb_top_b0.sdc
 source [file join [file dirname [info script]] loads.tcl]

@@ -7,14 +7,8 @@
 #       scripts/probes/slice_outputs/view_slews.tcl > view.txt
 source [file join [file dirname [info script]] .. .. sta_session.tcl]
 read_asap7_corner SS
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+read_asap7_register_files
 read_liberty $::env(PROBE_VIEW)
 read_db $::env(PROBE_ODB)
 read_spef $::env(PROBE_SPEF)
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc constraints/csb_top.sdc
-read_sdc eco/b0.sdc
-read_sdc eco/csb_top_b0.sdc
 source [file join [file dirname [info script]] loads.tcl]
