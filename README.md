@@ -186,9 +186,9 @@ chip integration is `build/handoff/A0` and `build/handoff/B0`, each with a `MANI
 none of it is committed. `doc/integration.rst` describes the files, clocks, resets, scan, power, pins and budgets, and
 `doc/slice_budgets.rst` the slice's port budgets.
 
-CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of `1d59119` (the sixth attempt's record),
-started with `env -i` (only `PATH` kept) and an empty `HOME`, it passed in 16 min 29 s; the commits after it change
-comments and documents only. It had passed on `f2bce80` in 17 min 50 s, on `667ea66` in 15 min 45 s, on `3bc791d` in
+CI: `.ci/run` installs what it uses and calls `make ci`. On a clean clone of `4e4c8fd` (after the sixth attempt and the
+probe clean-up), started with `env -i` (only `PATH` kept) and an empty `HOME`, it passed in 15 min 21 s. It had passed
+on `1d59119` in 16 min 29 s, on `f2bce80` in 17 min 50 s, on `667ea66` in 15 min 45 s, on `3bc791d` in
 17 min 33 s and on the release commit `2724cdc` in 16 min 35 s. `build/` is made on first use. It may be a link to a folder
 elsewhere.
 
